@@ -1,0 +1,140 @@
+Waterbuck-ACP integration notes
+===============================
+
+Waterbuck-ACP is delivered as one hardened block, ``acp``, of 350 x 200 um.
+It contains four placed copies of the hardened slice ``acp_slice`` and the
+spine logic between them. The chip sees only the top's ports, which are given
+in Waterbuck-ACP interface. The floorplan, clocking and power plan behind
+these notes are in Waterbuck-ACP specification.
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout. The slice views are
+used to build the top and are handed over with it so that the top can be
+timed flat.
+
+=================  =================================  =========================
+view               ``acp``                            ``acp_slice``
+=================  =================================  =========================
+layout             GDS                                GDS
+abstract           LEF                                LEF
+timing model       Liberty, slow, typical and fast    Liberty, slow, typical
+                                                      and fast
+netlist            Verilog                            Verilog
+parasitics         SPEF for each corner               SPEF for each corner
+constraints        SDC for ``func``, ``shift`` and    SDC for ``func``,
+                   ``bist``                           ``shift`` and ``bist``
+IR reports         before and after the fixes         before and after the
+                                                      fixes
+=================  =================================  =========================
+
+Each timing model is written in a session with only its own corner loaded,
+from an SDC without a driving cell. With several corners loaded the fast view
+would get the slow clock-to-output, and a driving cell on the clock port would
+be counted into every arc. Both would hide hold misses at the level above.
+
+The SRAM timing in every view comes from the kit's typical-only SRAM models,
+derated by 10%. SRAM timing and power figures are therefore estimates.
+
+Clocks and resets
+-----------------
+
+=============  ================================================================
+port           what the chip provides
+=============  ================================================================
+``clk``        1.25 ns (800 MHz) in functional use and BIST, 10 ns in scan
+               shift
+``pclk``       10 ns, with no phase or frequency relation to ``clk``
+``rst_n``      active low, asserted asynchronously, any pulse length
+``presetn``    active low, asserted asynchronously, any pulse length
+=============  ================================================================
+
+The two resets may be asserted in any order and alone. Both are released
+through synchronizers inside the block, and the ``clk`` reset is stretched to
+64 cycles inside, so the chip needs no reset sequencer for this block. The
+behaviour after each reset, including the cycles for which ``evt_ready`` stays
+0, is given in Waterbuck-ACP interface, section Resets.
+
+After BIST every SRAM reads 0, so the contexts, the map and the CQ contexts
+must be loaded again over APB before traffic resumes.
+
+Port timing
+-----------
+
+The chip's share of each port path is the outside share in Waterbuck-ACP
+specification, section Timing budgets, counted from the mean clock arrival at
+the block's port registers. The block is timed with a ``BUFx4_ASAP7_75t_R``
+driving each input and 10 fF on each output, and with a minimum delay of 0 on
+both. Every functional port is registered inside the block, and ``evt_ready``
+does not depend on ``evt_valid`` or ``evt_data`` in the same cycle.
+
+The block's ``clk`` insertion delay is given by its timing model. The chip's
+tree must deliver ``clk`` to the block's clock pin early by that amount, so
+that the block's port registers see the chip's mean arrival.
+
+The test ports are timed only in ``shift``, with 4 ns outside on the shift
+clock. In functional use ``scan_en`` and ``test_mode`` must be tied to 0.
+
+Placement and pins
+------------------
+
+The block's outline is a whole number of 50 um bump pitches (7 by 4), and it
+must be placed so that its lower left corner lies on a pitch line of the
+chip's bump grid. The block's bumps then sit at x = 25 + 50i and
+y = 25 + 50j in its own frame, with VDD where i + j is even.
+
+Events enter on the west edge and completions and credits leave on the east
+edge, all on M6. APB, clocks and resets are on the north edge of the spine,
+and the test ports on its south edge. The block routes signals up to M7 and
+uses M8 and M9 for its power grid, so the chip routes no signal over it.
+
+Inside the block the slices are placed as follows. The mirrored copies are
+placed on track, so that every copy sees the same routing grid.
+
+============  ============  ===========
+instance      origin (um)   orientation
+============  ============  ===========
+``u_slice0``  (0, 100)      R0
+``u_slice1``  (0, 0)        R0
+``u_slice2``  (200, 100)    MY
+``u_slice3``  (200, 0)      MY
+============  ============  ===========
+
+Supply
+------
+
+The block has one supply, VDD, and one ground, VSS, both fed by the bumps
+over it, with VDD and VSS bumps alternating in a checkerboard at a 50 um
+pitch. Each bump pad is 16 um square and lands on the block's M9 straps. The
+slices' supply pins are their M7 straps, which the top's M8 straps join.
+
+Static IR drop is limited to 3% per rail at 1.25 times the power-virus power,
+which is 2.4% at the virus power. The top's share is 2.0% from the bumps to
+the slices' M7 pins and the spine's cells, and each slice's share is 0.4%
+from its M7 pins to its cells, both at the typical corner. The chip must feed
+the block's bumps directly, because none of the 3% is left for drop ahead of
+the bumps.
+
+The two shares add correctly only if both runs see the same current at the
+same places. The slice's virus run is fed only at the points where the top's
+M8 straps cross its M7 straps, and it exports the current drawn at each of
+those points. The top's IR run then draws that current at the same points of
+each slice, with the x coordinates mirrored for ``u_slice2`` and
+``u_slice3``. A top run that spread a slice's current evenly over its pins
+would understate the drop near the context banks, where the current is
+densest.
+
+Each SRAM instance is charged a fixed power in both runs, 2.5 mW for each
+256x128, 1.5 mW for each 256x64 and 1.0 mW for each 256x32 (estimates), from
+run-time copies of the SRAM views with their own internal and leakage power
+removed.
+
+Test
+----
+
+The block has 20 scan chains, 16 in the slices and 4 in the top, one of which
+is on ``pclk``. Chain assignment is given in Waterbuck-ACP interface, section
+Test. Each chain holds a single clock domain, so the chains need no lockup
+latch, and the scan ports are unregistered inside the block. Memory BIST is
+run from APB with the BIST_RUN command.

@@ -1,0 +1,835 @@
+Waterbuck-ACP specification
+===========================
+
+Waterbuck-ACP is the batched acknowledgment and completion processor of an
+RDMA NIC. It takes acknowledgment, NAK, completion and credit events from the
+transport receive pipeline, applies them in batches to the state of each queue
+pair (QP), and returns completion records to the host DMA engine and credit
+updates to the transmit scheduler. It is built in ASAP7 for 800 MHz as four
+identical hardened slices (``acp_slice``, instances ``u_slice0`` to
+``u_slice3``) around a shared top (``acp``).
+
+The ports, word formats, registers and the behaviour seen at them are given in
+Waterbuck-ACP interface. This document describes how the design produces that
+behaviour, and how it is floorplanned, clocked, powered and tested.
+
+Overview
+--------
+
+An event enters on ``evt_*`` and is registered in the top. Event steering
+sends it to the slice given by ``qp[1:0]``. The slice files the event into one
+of 64 buckets, which are linked lists in its event and link SRAMs. A batch
+former collects consecutive events of one QP from a bucket into a batch, and
+the context pipeline applies the batch to the QP's 128-bit context in one
+read-modify-write. A batch yields at most one completion record and at most
+one credit update. The top merges the four slices' completion records, looks
+up the CQ of each record's QP and the CQ's producer index, and sends the
+record on ``cpl_*``. It merges the credit updates onto ``crd_*``.
+
+A slice applies a batch every two cycles and accepts at most one event every
+two cycles. With events spread over the slices the block sustains one event
+per cycle.
+
+.. table:: Levels
+
+   =====  =============  =================  ================  =================
+   level  module         instances          cells (estimate)  SRAMs
+   =====  =============  =================  ================  =================
+   top    ``acp``        one                18,000            two map banks,
+                                                              one CQ context
+   slice  ``acp_slice``  ``u_slice0`` to    26,000 each       event, link, two
+                         ``u_slice3``                         context banks
+   =====  =============  =================  ================  =================
+
+The design holds 44,000 unique cells and about 122,000 placed cells.
+
+.. table:: Memories (power figures are estimates)
+
+   ============  ===================  ============  ===============  ==========
+   memory        macro                instances     words            power (mW)
+   ============  ===================  ============  ===============  ==========
+   event         ``fakeram_256x128``  1 a slice     one event a      2.5
+                                                    slot
+   link          ``fakeram7_256x32``  1 a slice     one link a slot  1.0
+   context       ``fakeram_256x128``  2 a slice     one context a    2.5
+                                                    QP
+   QP-to-CQ map  ``fakeram_256x64``   2 in the top  four map         1.5
+                                                    entries
+   CQ context    ``fakeram_256x64``   1 in the top  one CQ context   1.5
+   ============  ===================  ============  ===============  ==========
+
+There are 16 SRAMs in the slices and 3 in the top, 19 in all.
+
+.. table:: Parameters (``acp_pkg``)
+
+   ========================  =====  ===========================================
+   name                      value  use
+   ========================  =====  ===========================================
+   ``BATCH_EVENTS``          8      most events in a batch
+   ``SLOTS``                 256    event slots in a slice
+   ``BUCKETS``               64     buckets in a slice
+   ``EVT_BUFFER_DEPTH``      4      event buffer in a slice
+   ``REG_BUFFER_DEPTH``      2      context command buffer in a slice
+   ``CPL_BUFFER_DEPTH``      4      the top's buffer for a slice's records
+   ``CRD_BUFFER_DEPTH``      4      the top's buffer for a slice's credit
+                                    updates
+   ``CREDIT_START_DELAY``    8      wait before a receiver's first credit
+   ``RESET_STRETCH_CYCLES``  64     length of a ``clk`` reset
+   ========================  =====  ===========================================
+
+Slices and queue-pair steering
+------------------------------
+
+A QP number has 11 bits. Slice k serves the 512 QPs with ``qp[1:0] == k`` and
+knows them by their index ``qp[10:2]``. The remaining bits are split as
+follows.
+
+===================  ============
+selection            bits
+===================  ============
+slice                ``qp[1:0]``
+bucket in the slice  ``qp[7:2]``
+context bank         ``qp[2]``
+context row          ``qp[10:3]``
+map bank in the top  ``qp[10]``
+===================  ============
+
+The top's input register is a two-entry skid buffer, which lets ``evt_ready``
+come from a register. Steering reads ``qp[1:0]`` of the event at its head and
+sends the event to that slice when it holds a credit for the slice's event
+buffer. The word sent (``slice_event_t``, 111 bits) carries the QP index in
+place of the QP number and leaves out the reserved bits. One event can leave
+the skid buffer each cycle. An event whose slice has no credit stays at the
+head, and the events behind it wait as well, whatever their slice.
+
+Each slice returns a credit for each entry of its four-entry event buffer that
+filing frees. Because filing takes at most one event every two cycles, a stream
+that stays on one slice runs at half the port rate, and a stream spread over
+the four slices runs at the full rate.
+
+Filing
+------
+
+A slice keeps up to 256 events, one in each slot of its event SRAM. The free
+list holds the numbers of the free slots in flops and holds all 256 after
+reset. An accepted event takes a slot from the free list, and the slot returns
+to the list when the batch former has read its event.
+
+The SRAMs of a slice are single-port. A phase bit that starts at the end of
+reset and then toggles each cycle splits the cycles into write slots and read
+slots. Filing writes the event and link SRAMs in write slots, and the batch
+former reads them in read slots. The context banks follow the same phase (see
+Context pipeline).
+
+The bucket of an event is ``qp[7:2]``. Eight QPs share each bucket, and a
+bucket holds their events as one list in arrival order. The list is spread
+over the two SRAMs and a set of flops.
+
+.. table:: Bucket state
+
+   ==========================  ====================  ==========
+   item                        place                 bits
+   ==========================  ====================  ==========
+   head slot                   flops, per bucket     8
+   tail slot                   flops, per bucket     8
+   QP index of the head event  flops, per bucket     9
+   event count                 flops, per bucket     9
+   event                       event SRAM, per slot  111 of 128
+   next slot and its QP index  link SRAM, per slot   17 of 32
+   ==========================  ====================  ==========
+
+An append in a write slot writes the event into its slot. If the bucket's
+count is not zero, the link entry of the old tail is written with the new slot
+and its QP index, and the tail moves to the new slot. If the count is zero,
+the new slot becomes head and tail and its QP index becomes the head QP. The
+count then rises by one.
+
+A read in a read slot reads the event SRAM and the link SRAM at the bucket's
+head, and the count drops by one when the read is issued. The data returns in
+the following cycle, which is a write slot. If the count is still above zero,
+the head moves to the slot named by the link entry and the head QP takes the
+QP index stored with it. If the count has reached zero, the link data is
+discarded.
+
+A list ends where its count says. The link SRAM carries no end marker,
+because filing writes only the old tail's entry and a reused slot keeps the
+link of its earlier use. The link entry of a bucket's last event is therefore
+never read as valid.
+
+The count rule also settles an append that arrives right after the last read.
+When the former reads the last event of a bucket, the count is zero from that
+read on, and an append in the next write slot takes the empty-bucket path and
+makes its slot head and tail. The stale link data that returns in the same
+cycle is discarded and does not overwrite the new head. An append that wrote
+the old tail's link entry instead would write an entry that the former has
+already read, and the new event would be lost.
+
+Batch forming
+-------------
+
+The batch former serves the non-empty buckets in round-robin order. It has one
+open batch at a time, made of consecutive events of the head QP of one
+bucket, and it reads one event into it in each read slot.
+
+A batch is complete when any of these holds:
+
+* it holds ``BATCH_EVENTS`` events,
+* its last event is a CPL or NAK event,
+* the next event in the bucket belongs to another QP.
+
+A batch may also be issued when its bucket is empty. Because all events of a QP
+lie in the same bucket and a bucket keeps arrival order, the events of a QP are
+applied in the order in which they were accepted.
+
+A batch ends after its first CPL or NAK event because the context pipeline
+forms at most one completion record for a batch. Each CPL or NAK event then
+gets a record of its own, whatever the cuts. Without the rule, three events of
+one QP (CPL for request 10, CPL for request 11, then a NAK) would give three
+records when they fall into three batches and one record when they share a
+batch, and the output would depend on timing.
+
+A batch is issued into stage C0 of the context pipeline at the start of a slot
+when two rules allow it:
+
+* it is not for the QP of the batch issued in the previous slot,
+* the slice's completion FIFO and credit FIFO have room for it and for all
+  batches already in C0 to C6.
+
+A batch that may be issued but is held back by these rules keeps collecting
+events until it is complete. The first rule leaves a slot empty mainly when one
+bucket holds all the events waiting in the slice and its next events belong to
+the QP just issued.
+
+The second rule exists because the pipeline never stalls. A batch pushes at
+most one record and one update in C6, and at most four batches are in C0 to C6
+at once. Each FIFO therefore holds at least four entries.
+
+A context command from ``reg_*`` is a batch of its own. It takes the next slot
+that the two rules allow, ahead of any event batch, and it counts as a batch
+of its QP for the first rule.
+
+Context pipeline
+----------------
+
+The context pipeline takes a batch every two cycles and never stalls. The
+context SRAM is read in C1, which is a read slot, and written in C6, which is a
+write slot. A bank thus never sees a read and a write in one cycle.
+
+.. table:: Context pipeline
+
+   =====  =====  ==============================================================
+   stage  slot   work
+   =====  =====  ==============================================================
+   C0     write  batch selected, bank and row decoded
+   C1     read   context SRAM read
+   C2     write  read data compared with the write-back in C6 and replaced by
+                 it for the same QP (the forward)
+   C3     read   window mark: each event's PSN offset from the base decoded and
+                 ORed into the 64-bit window
+   C4     write  run of received PSNs from the base
+   C5     read   window shift, base advance, credit sum and counters,
+                 completion and credit records formed
+   C6     write  write-back, records pushed to their FIFOs
+   =====  =====  ==============================================================
+
+Batch selection to context write takes six cycles, one fewer than the limit of
+seven. The distance in slots between two batches of one QP decides where the
+later one finds the earlier one's result.
+
+=========================  ====================================================
+later batch issued         context seen by the later batch
+=========================  ====================================================
+one slot later             not allowed by the issue rule
+two slots later            stale word from C1, replaced in C2 by the write-back
+                           in C6
+three or more slots later  the written word, read in C1
+=========================  ====================================================
+
+Take a batch A in C0 at cycle t. It writes its context at t + 6. A batch B of
+the same QP issued two slots later is in C0 at t + 4 and reads the SRAM at
+t + 5, one cycle before A writes, so the word that reaches C2 at t + 6 is
+stale. A is in C6 in that same cycle, and the forward replaces the stale word
+with A's write-back. A batch issued three slots later reads at t + 7 and gets
+the written word. A batch issued one slot later would be in C2 at t + 4 while
+A's result is formed only at t + 5, so no forward can serve it, and the issue
+rule keeps that case from arising.
+
+The forward is a 9-bit index compare and a 128-bit select, and it drives every
+window bit. It is the path at most risk in the slice. The SRAM's read data
+arrives about 220 ps into C2 (an estimate, from the kit's typical-only SRAM
+model), which leaves about 0.9 ns for the compare, the select and the wires to
+the C3 registers.
+
+The counters in C5 follow Waterbuck-ACP interface, section Batches. The credit
+sum of a batch of
+eight events is at most 2,040, inside the 12-bit credit field. The record and
+update formed in C5 are pushed in C6.
+
+A context command passes through C2 to C6 like a batch. A read writes the
+unchanged word back, which spares the forward an exception for commands. A
+write replaces the word in C5. Both return the word written in C6 as their
+response on ``reg_rsp_*``.
+
+Window rules
+------------
+
+Each event of a batch is judged against the window base at the start of its
+batch, which is the base that C2 delivers. This keeps C3 a single decode
+stage, at the cost of one case in which the result depends on where batches
+are cut. Waterbuck-ACP interface, section Batches, gives the rule for each
+offset and lists the outcomes that are allowed.
+
+As an example, take a base of B and two ACK events at B and B + 64. Applied in
+two batches, the first sets bit 0 and advances the base to B + 1, so the second
+lies 63 beyond the base and is marked. Applied in one batch, both are judged
+against B, the second lies 64 beyond it, and it is dropped and counted in
+``dropped_count``. Both outcomes are allowed, and the reference model and the
+scoreboard accept either one for such an event. The other fields of the context
+do not depend on the cuts.
+
+Completions and credits
+-----------------------
+
+A slice pushes completion records and credit updates into its completion
+FIFO and credit FIFO in C6, and sends them to the top on ``cpl_*`` and
+``crd_*`` as credits allow. The top rebuilds the QP number from the slice
+number and the QP index.
+
+The completion merge takes one record per cycle from the four slices' buffers
+in round-robin order. For each record it reads the QP's map entry, then the
+context of the CQ that the entry names. A record whose CQ has the enable bit at
+0 is dropped and counted. Otherwise the record leaves with the CQ number and
+the CQ's current producer index, and the index advances under the CQ's mask.
+The merge does not stall either. It takes a record from a slice only when its
+output queue has room for that record and the records already in the merge. A
+host that holds ``cpl_ready`` low fills the output queue and then the top's
+buffers, the slices then stop receiving credits, their FIFOs fill, and the
+issue rule stops the context pipelines.
+
+The map and the CQ context are read in each cycle of traffic and written only
+from APB. Because ``fakeram_256x64`` has no write mask and a map row holds four
+entries, a MAP_WRITE or CQ_WRITE stops the merge for two cycles, reads the row,
+and writes it back with the new entry. A MAP_READ or CQ_READ takes one cycle of
+the merge.
+
+The producer indices change with each record, which the single-port CQ context
+SRAM could not serve with a read and a write each cycle. They sit in a register
+file of 256 rows of 16 flops, one row a CQ. The merge reads a row and writes
+the advanced index into it in the same cycle, and records of one CQ in
+consecutive cycles get consecutive indices with no bypass. Each row has a clock
+gate whose enable is the row's write select. Because the reset is synchronous,
+the enable also includes the reset, or the rows would keep their values through
+it. A PI_WRITE takes one cycle of the merge and cannot meet an increment in
+that cycle. The register file is about 6,000 cells of the top's 18,000.
+
+The credit merge takes one update per cycle from the four slices' buffers in
+round-robin order and sends it on ``crd_*``.
+
+APB slave and command hand-off
+------------------------------
+
+The APB slave runs on ``pclk`` and holds STATUS, INDEX, WDATA0 to WDATA3 and
+RDATA0 to RDATA3 (Waterbuck-ACP interface, section APB registers). An access
+completes in its access phase. A command runs in the ``clk`` domain and is
+handed over by a four-phase request and acknowledge, each crossing through a
+two-stage synchronizer (``acp_sync``).
+
+#. A write to COMMAND stores the operation, sets STATUS.busy and raises the
+   request. The operation, INDEX and WDATA are held unchanged while busy is 1.
+#. The ``clk`` side sees the request, reads the held operands, and runs the
+   command. It stores the result in a register and raises the acknowledge.
+#. The ``pclk`` side sees the acknowledge, copies the result into RDATA and
+   drops the request.
+#. The ``clk`` side sees the request fall and drops the acknowledge.
+#. The ``pclk`` side sees the acknowledge fall and clears busy.
+
+The held operands and the result cross without synchronizers. The operands are
+stable for at least one ``clk`` period before the request's second synchronizer
+stage samples them. Each crossing path is therefore bounded to one ``clk``
+period (1.25 ns) and has no hold check. Because busy clears only after the
+acknowledge has fallen, a new command always starts a fresh handshake.
+
+The ``clk`` side also drives two levels that the ``pclk`` side synchronizes:
+command in progress (from the request seen until the acknowledge falls) and
+``clk`` domain ready. The second one is STATUS bit 2.
+
+After ``presetn`` alone, the ``pclk`` side has lost its handshake state while
+the ``clk`` side may still be running the old command. STATUS.busy therefore
+reads 1 for at least four ``pclk`` cycles after the reset ends, and until the
+synchronized command-in-progress level is low. The four cycles cover a request
+that the ``clk`` side caught just as the reset dropped it: its in-progress
+level takes a few ``clk`` cycles to rise and two ``pclk`` cycles to cross.
+INDEX and WDATA have no reset, and writes to them are refused while busy. The
+operands then stay unchanged while the ``clk`` side may still read them.
+
+When the ``clk`` domain is reset during a command, the synchronized ready level
+falls. The ``pclk`` side then drops the request, sets STATUS.aborted, clears
+busy, and refuses commands until ready returns. The ``clk`` reset lasts at
+least 64 cycles (80 ns, eight ``pclk`` cycles), which is longer than the
+``pclk`` side needs to see it and drop the request. The ``clk`` side therefore
+cannot leave reset with the old request still raised.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are asserted asynchronously and released through ``acp_reset_sync`` in the top.
+All other registers have a synchronous reset or none, because no ASAP7 scan
+flop has an asynchronous reset. Datapath registers that need no reset have
+none.
+
+===========  ==================================================================
+reset alone  effect
+===========  ==================================================================
+``rst_n``    every buffer, bucket and pipeline emptied, free lists full,
+             producer indices and drop counter cleared, SRAM contents kept, a
+             running command abandoned
+``presetn``  STATUS cleared, ``apb_ready`` at 0 until the reset ends, a command
+             already handed over still completes in the ``clk`` domain
+===========  ==================================================================
+
+Waterbuck-ACP interface, section Resets, gives what is seen at the ports in
+each case. No port accepts a transfer while the logic behind it is in reset.
+``evt_ready``, ``cpl_valid`` and ``crd_valid`` are 0 in a ``clk`` reset,
+``apb_ready`` is 0 in a ``pclk`` reset, and COMMAND is refused while the
+``clk`` domain is not ready. Between the top and the slices, a sender starts
+with no credit and sends nothing into a block in reset.
+
+The ``clk`` reset is stretched to 64 cycles after its synchronizer releases it.
+The top drives a registered copy to the slices, and a slice may register it
+once more inside. Slice registers thus leave reset up to two cycles after the
+top's. The largest skew between any two ``clk`` registers is set at 4 cycles,
+which leaves two cycles for reset distribution inside either level.
+
+Without the stretch, a short ``rst_n`` pulse can reset the top while a slice's
+credit return is in flight, or reach a slice only after the top has left reset.
+The top then counts an old credit and afterwards receives the full depth, five
+credits for four entries. With the stretch, all ``clk`` registers are in reset
+together for at least 60 cycles (64 less the skew), so no credit or word
+survives in a boundary register.
+
+A receiver returns its credits one a cycle, starting 8 cycles after its own
+reset ends. The sender's reset ends at most 4 cycles after the receiver's, so
+the first credit reaches a sender that has been out of reset for at least 4
+cycles and is never cleared by the sender's reset. ``evt_ready`` stays 0 for
+the first 16 cycles after the ``clk`` reset ends, which covers the 8-cycle
+wait, the skew and the four event credits.
+
+Memory BIST
+-----------
+
+A March C- controller in the top tests all 19 SRAMs at once. It is started by
+the BIST_RUN command and its result is read from RDATA0. Each SRAM wrapper
+holds a collar that selects the BIST operation in place of the functional one
+while BIST select is 1, writes a solid background, compares the read data one
+cycle after the read, and keeps a sticky fail bit. The collars in a slice
+compare locally and send their four fail bits to the top on ``mbist_fail``. The
+``mbist_*`` ports are registered on both sides of the slice boundary like the
+functional ports. The slice collars run two cycles behind the top's, which
+needs no correction because they compare locally.
+
+.. table:: March C- (256 rows in each SRAM)
+
+   =======  ======  ===============  ======
+   element  order   operations       cycles
+   =======  ======  ===============  ======
+   1        either  write 0          256
+   2        up      read 0, write 1  512
+   3        up      read 1, write 0  512
+   4        down    read 0, write 1  512
+   5        down    read 1, write 0  512
+   6        either  read 0           256
+   =======  ======  ===============  ======
+
+A run takes 2,560 cycles (3.2 us) and a few cycles of latency. With solid
+backgrounds it finds stuck-at, transition, address decoder and inter-word
+coupling faults, and misses coupling between bits of one word.
+
+BIST_RUN first waits until no event is held anywhere and all pipelines and
+buffers that lead to an SRAM are empty. The slices report this on
+``mbist_idle``. ``evt_ready`` is 0 from the command until the run ends, and a
+host that holds ``cpl_ready`` low with records left keeps the command waiting.
+BIST leaves all SRAM words at 0. The free lists and buckets need no reset
+afterwards, because BIST starts only when all slots are free, but contexts, map
+and CQ contexts must be loaded again before traffic.
+
+Scan
+----
+
+All registers except those in the reset synchronizers are scanned. The flow
+swaps SDFH flops in after synthesis. SDFHx1 has only a QN output. A chain can
+therefore invert its data on the way, and the shift simulation checks each
+chain's output with the polarity that its netlist gives.
+
+Each slice has four chains and the top has four, on ``scan_in[19:0]`` and
+``scan_out[19:0]`` (Waterbuck-ACP interface, section Test). Chain 19 holds the
+``pclk`` domain. Each chain holds one clock domain of one level and needs no
+lockup latch. No chain ends on a synchronizer's first stage, since that flop
+can go metastable and would drive ``scan_out`` directly.
+
+The test ports pass through the spine unregistered. A scanned register on
+``scan_en`` would shift with its own chain, one on ``scan_in`` would keep a
+slice chain from loading from the pins, and one on ``test_mode`` would drop the
+clock gates' test enable during shift. ``test_mode`` holds all clock gates
+open.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ========  ==============================  ============================
+   port      period                          domain
+   ========  ==============================  ============================
+   ``clk``   1.25 ns, 10 ns in ``shift``     everything but the APB slave
+   ``pclk``  10 ns, asynchronous to ``clk``  APB slave and its registers
+   ========  ==============================  ============================
+
+.. table:: Modes
+
+   =========  ==========================================  =====================
+   mode       timed                                       held by case analysis
+   =========  ==========================================  =====================
+   ``func``   both clocks at speed                        ``scan_en`` and
+                                                          ``test_mode`` at 0
+   ``shift``  both clocks as 10 ns shift clocks, scan     ``scan_en`` and
+              paths                                       ``test_mode`` at 1
+   ``bist``   both clocks at speed, SRAM inputs from the  ``scan_en`` and
+              collars                                     ``test_mode`` at 0,
+                                                          BIST select at 1
+   =========  ==========================================  =====================
+
+In ``func`` and ``bist``, ``scan_in`` and ``scan_out`` are false paths,
+because they carry no data in those modes, and ``scan_en`` and ``test_mode``
+are held by case analysis. The crossings between ``clk`` and ``pclk`` are
+bounded as described in APB slave and command hand-off.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+on cells and nets, 10% on the SRAMs because they have only a typical view, and
+35 ps setup and 8 ps hold uncertainty. Timing that rests on the SRAM views is
+an estimate.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers. An
+interface's outside share applies to all its ports, inputs and outputs alike,
+and what remains inside is the period less the outside share and the 35 ps
+setup uncertainty.
+
+.. table:: Top ports
+
+   ==================  ==============================  =======  ========
+   interface           clock                           outside  inside
+   ==================  ==============================  =======  ========
+   events              ``clk``                         560 ps   655 ps
+   completions         ``clk``                         680 ps   535 ps
+   credits             ``clk``                         625 ps   590 ps
+   APB                 ``pclk``                        4 ns     5.965 ns
+   test, in ``shift``  ``clk``, ``pclk`` for chain 19  4 ns     5.965 ns
+   ==================  ==============================  =======  ========
+
+All ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. All
+functional ports of the top are registered, and each inside budget holds one
+register and its wire. The event, completion and credit buses cross a slice
+between the die edge and the spine, about 160 um with no room for a repeater
+over the hardened slice. From the kit's M6 figures (11.9 ohm and 0.18 fF a
+micrometre) that wire has about 1.9 kohm and 28 fF, or roughly 30 ps of delay
+with the 10 fF load (an estimate), which the smallest inside budget of 535 ps
+covers easily.
+
+The functional slice ports (``evt_*``, ``cpl_*``, ``crd_*``, ``reg_*``,
+``mbist_*``) are registered on both sides of the boundary. A path from a
+register on one side to a register on the other has 1,250 ps, and each side
+gets half a period less the setup uncertainty, 1,250 / 2 - 35 = 590 ps.
+
+The slice is built with 625 ps outside on these ports, and the top must meet
+590 ps on its side against the slice's timing model. Together they use
+590 + 590 + 35 = 1,215 ps, which leaves 35 ps for any difference between the
+mean clock arrival at spine and slice registers.
+
+In ``shift`` the slice's test ports take 5 ns outside, which leaves the spine
+0.965 ns between a top test port and a slice pin (10 ns less 4 ns, 5 ns and
+the uncertainty).
+
+Floorplan
+---------
+
+Bumps lie on a 50 um pitch over the whole die, at x = 25 + 50i and
+y = 25 + 50j. A bump carries VDD where i + j is even and VSS where it is odd,
+a checkerboard. Block outlines are whole pitches and start on pitch lines, so
+each slice sits under six bumps, three of each rail, in the same places.
+
+.. table:: Outlines
+
+   ============  ============  ==============================
+   block         outline       placement
+   ============  ============  ==============================
+   ``u_slice0``  150 x 100 um  (0, 100), R0
+   ``u_slice1``  150 x 100 um  (0, 0), R0
+   ``u_slice2``  150 x 100 um  (200, 100), MY
+   ``u_slice3``  150 x 100 um  (200, 0), MY
+   spine         50 x 200 um   x from 150 to 200
+   die           350 x 200 um  28 bumps, 7 columns and 4 rows
+   ============  ============  ==============================
+
+The die is two slices and the spine wide (150 + 50 + 150 = 350 um) and two
+slices high. The spine is one pitch wide, and it must stay an odd number of
+pitches wide. With a spine of s pitches, a bump at local x in ``u_slice0``
+lies in column x/50 - 1/2, and the bump at the same local x in the mirrored
+``u_slice2`` lies in column 5 + s - x/50 + 1/2. The two columns add up to
+5 + s, so they carry the same rail only when s is odd.
+
+Slice interior
+~~~~~~~~~~~~~~
+
+In the slice's own frame the pins are on the east edge, which faces the
+spine. From the far (west) edge to the pin edge stand:
+
+========================  ==========  ===========  ============================
+item                      size (um)   orientation  pins face
+========================  ==========  ===========  ============================
+context bank 0            16.72 x 84  MY           east, the context pipeline
+context pipeline
+context bank 1            16.72 x 84  R0           west, the context pipeline
+event SRAM                16.72 x 84  MY           east, filing and batch logic
+filing and batch logic
+link SRAM                 8.36 x 42   R0           west, filing and batch logic
+port registers and FIFOs
+========================  ==========  ===========  ============================
+
+Each SRAM has its signal pins on one edge, on M4, and each SRAM faces the logic
+that uses it. The two context banks face the context pipeline from both sides.
+Context bank 1 and the event SRAM stand back to back, and the channel between
+them holds no logic. It is 2.16 um wide, inside the limit of 12 um for a plain
+channel. The SRAMs block M1 to M4 and stand upright on the slice's south edge.
+The other 100 - 84 = 16 um of the slice height, along the north edge, is one
+open band, in which the records from the context pipeline and other east-west
+routes on the lower layers pass the SRAMs.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is standard-cell area plus SRAM area over core area, at the
+routed database, with fill and decap left out. The target is 53%.
+
+.. table:: Slice area (estimates)
+
+   =====================  ============================  ==============
+   item                   arithmetic                    area (um2)
+   =====================  ============================  ==============
+   core                   150 x 100                     15,000
+   SRAMs                  3 x 16.72 x 84 + 8.36 x 42    4,565
+   cells after synthesis  26,000 cells                  3,400
+   cells after scan swap  3,400 + 300                   3,700
+   cells routed           3,700 x 1.08 to 3,700 x 1.24  4,000 to 4,590
+   =====================  ============================  ==============
+
+After synthesis the slice reads (4,565 + 3,400) / 15,000 = 53%. The scan swap
+adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1), which the table takes as
+about 300 um2, that is about 4,100 flops. From the scan netlist to the routed
+database cell area grows by 8 to 24%, so the routed slice reads
+(4,565 + 4,000) / 15,000 = 57% to (4,565 + 4,590) / 15,000 = 61%. The next
+outline in whole pitches, 200 x 100 um, would read 43 to 46%. The outline is
+fixed at RTL freeze as the whole-pitch outline nearest 53% at the routed
+database. On the present figures 150 x 100 um is the nearer one, 4 to 8
+points above against 7 to 10 points below, and the first synthesis replaces
+the flop count and the cell area in this table.
+
+The spine holds 3 x 16.72 x 42 = 2,107 um2 of SRAM. At the slice's average
+cell size the top's 18,000 cells take about 2,350 um2, so the spine reads
+(2,107 + 2,350) / 10,000 = 45% after synthesis and about 49 to 53% routed with
+the same growth (estimates). The producer-index register file is the densest
+part, and the spine's density and congestion are checked at placement.
+
+Routing layers and bands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slices route on M2 to M6 and the top on M2 to M7. M8 and M9 carry only power.
+M6 runs horizontally on a 64 nm pitch, which gives 1,562 tracks over a slice's
+100 um. Each slice leaves a third of them, 522 tracks, free as three horizontal
+bands of 174 tracks (11.14 um). The four gaps around them are equal, so the
+bands start about 16.64, 44.42 and 72.19 um above the slice's lower edge, at
+the same heights in all slices. The top carries the event bus (130 signals)
+across slice0 and slice1 and the completion and credit buses (130 and 34
+signals) across slice2 and slice3 in these bands. Slice M6 supply straps stay
+outside the bands.
+
+Pins
+~~~~
+
+.. table:: Pin edges
+
+   ======================  ===========================================  =======
+   pins                    edge                                         layers
+   ======================  ===========================================  =======
+   events                  die west, in the bands of slice0 and slice1  M6
+   completions, credits    die east, in the bands of slice2 and slice3  M6
+   APB, clocks and resets  spine north                                  M5
+   test                    spine south                                  M5
+   slice ports (539)       slice east edge in its own frame             M4
+   ======================  ===========================================  =======
+
+A slice's 539 pins sit on M4 at three tracks (144 nm) apart, which takes 78 um
+of its 100 um spine edge, centred on it. The mirrored slices (MY) keep the same
+pin heights, so the spine wires to slice0 and slice2, and to slice1 and slice3,
+are mirror images. A mirrored copy must land on the same routing tracks as an
+unmirrored one.
+
+Clock tree
+----------
+
+``clk`` enters at the spine's north edge. A trunk in the spine feeds the four
+slices' clock pins, which sit at mirrored places on their spine edges, and the
+spine's tree. Each slice builds a separate tree, and the top's trunk is
+balanced against the insertion delay given by the slice's timing model, so that
+spine and slice registers see the same mean arrival.
+
+SRAM clock pins hang on the register tree. The tree builder would otherwise put
+them on a separate macro tree and clock them well ahead of the flops, which
+costs hold buffers at the SRAM inputs. Clock buffers around the context banks
+are spread out, since that region has the densest power.
+
+Clock gates are ``acp_clock_gate`` instances (ICG cells) with their test enable
+on ``test_mode``. The top has 256 of them on the producer-index rows. ``pclk``
+has a small separate tree in the spine.
+
+Power plan
+----------
+
+.. table:: Supply layers
+
+   ======  =================================  =================================
+   layer   slice                              top
+   ======  =================================  =================================
+   M1, M2  rails in the rows                  rails in the spine rows
+   M5      straps over rows and SRAMs,        straps in the spine
+           joined to the SRAMs' M4 supply
+           bars
+   M6      straps outside the reserved bands  straps in the spine
+   M7      straps, which are the slice's      straps in the spine
+           supply pins
+   M8                                         straps over the whole die, joined
+                                              to the slices' M7 pins
+   M9                                         straps over the whole die, fed by
+                                              the bumps
+   ======  =================================  =================================
+
+Each bump is a 16 um square pad and feeds the M9 straps that lie under it. The
+M8 straps repeat with a period that divides 100 um, the slice height, so they
+cross the slices' M7 straps at the same local places in all four slices.
+
+IR budget
+~~~~~~~~~
+
+Static drop is limited to 3% per rail at 1.25 times the power-virus power.
+Because static drop scales with current, the limit is 3 / 1.25 = 2.4% at the
+virus power itself. Drops in the top and in a slice add, and the 2.4% is shared
+out as follows, both at the virus power and the typical corner (0.7 V).
+
+.. table:: IR shares
+
+   =====  ===============================================  =====  =============
+   level  path                                             share  drop at 0.7 V
+   =====  ===============================================  =====  =============
+   top    bumps to the slices' M7 pins and the spine's     2.0%   14 mV
+          cells
+   slice  M7 pins to the slice's cells                     0.4%   2.8 mV
+   sum                                                     2.4%   16.8 mV
+   =====  ===============================================  =====  =============
+
+The two shares add only if both runs see the same current at the same places.
+The slice's virus run is fed only where the top's M8 straps join its M7 straps,
+and it exports the current drawn at each of those places. The top's run then
+loads each slice pin with that current at the same places, mirrored for
+``u_slice2`` and ``u_slice3``. A top run that spread a slice's current evenly
+over its pins could pass while the real sum exceeds 3%.
+
+SRAM power
+~~~~~~~~~~
+
+Each SRAM instance carries a fixed power whatever its activity: 2.5 mW for each
+``fakeram_256x128``, 1.5 mW for each ``fakeram_256x64`` and 1.0 mW for each
+``fakeram7_256x32`` (estimates). A slice's SRAMs take 8.5 mW and all 19 take
+38.5 mW. The kit's SRAM Liberty already charges about 2.15 mW for the clock
+alone. The power and IR runs therefore read a run-time copy of each SRAM view
+with its internal and leakage power removed. Each instance then carries its
+stated figure and nothing more.
+
+The densest power lies between the context banks, near the die's west and
+east edges. That region gets its straps first and its clock buffers spread.
+
+Sizing
+------
+
+``BATCH_EVENTS`` sets the size of the batch registers, the C3 decoders (one
+per event) and the C5 credit adder, and so most of the slice's context
+pipeline. It is planned at 8 and accepted from 4 to 12. The value is set from
+the first synthesis, and the chosen value and the slice cell count that it
+gave are recorded with that run in the run records. The credit field of
+``slice_credit_t`` (12 bits) holds the sum of up to 16 events of 255 credits,
+and the batch count field of ``acp_pkg`` holds up to 15 events.
+
+Verification
+------------
+
+The testbench drives the top, which holds the four slices, and checks its
+outputs against the reference model. Its runs are named by plusargs.
+
+.. table:: Bench runs
+
+   ======================  ====================================================
+   run                     purpose
+   ======================  ====================================================
+   ``+test=throughput``    one event every cycle spread over the slices, prints
+                           ``FIGURE events_per_kcycle N``
+   ``+test=virus``         power virus, both phases, marks the busier window
+                           with FIGURE lines
+   ``+test=random``        random events, kinds and host backpressure
+   ``+test=one_qp``        one QP at the full rate of its slice
+   ``+test=window_edge``   events 64 or more beyond the base at their batch
+                           start
+   ``+test=full``          one slice full while the others are idle, slot
+                           reuse, long host backpressure
+   ``+test=apb_traffic``   context, map, CQ and producer-index commands during
+                           traffic
+   ``+test=bist``          BIST after traffic, with fault-free SRAMs
+   ``+test=clk_reset``     ``rst_n`` alone in mid-traffic and an access in the
+                           first cycle after
+   ``+test=pclk_reset``    ``presetn`` alone during a command and an access in
+                           the first cycle after
+   ``+test=review_cases``  the failing cases of Waterbuck-ACP design review
+   ======================  ====================================================
+
+The power virus has two phases, because no run driven through the ports can
+access all SRAMs in each cycle. In the first, runs of ``BATCH_EVENTS`` events
+for one QP are queued in each slice while the host holds off completions, and
+are then released, so that all slices apply full batches. In the second, one
+event arrives each cycle, spread evenly with a new QP on each event, after the
+buckets were filled the same way. Each slice then applies a batch in each slot
+while its buckets drain. Power and IR are taken over the busier phase.
+
+``make model`` runs two Murphi models outside CI. ``formal/event_order.m``
+checks that the events of each QP are applied once each and in arrival order.
+``formal/slice_pipeline.m`` follows a slice cycle by cycle through filing,
+batch forming and the context pipeline, with only the stalls and forwards given
+here, and checks that each batch sees the results of all earlier batches of its
+QP. Each counterexample becomes a bench case.
+
+Targets
+-------
+
+=================  ============================================================
+target             limit
+=================  ============================================================
+setup and hold     met in all modes, with the OCV and uncertainty of Clocks
+                   and modes
+port budgets       as in Timing budgets
+SLVT cells         at most 25% of cells
+static IR drop     at most 3% per rail at 1.25 times virus power
+slice utilization  53% at the routed database
+plain channels     at most 12 um
+context loop       batch selection to context write at most 7 cycles, forward
+                   in one cycle
+throughput         ``events_per_kcycle`` at least 990 in ``+test=throughput``
+=================  ============================================================
