@@ -248,7 +248,9 @@ completes then.
      - read data of the last command that ended
 
 A read of an address not listed, or a write to an RO address, ends with
-``apb_slverr`` and changes nothing. A write to COMMAND ends with
+``apb_slverr`` and changes nothing. A write to INDEX or WDATA while
+STATUS.busy is 1 ends with ``apb_slverr`` and changes nothing, so the
+operands of a command stay stable while it runs. A write to COMMAND ends with
 ``apb_slverr`` and starts nothing while STATUS.busy is 1, while the ``clk``
 domain is not ready, or for an operation not listed below.
 
