@@ -383,6 +383,19 @@ module acp_context_pipeline
   logic [6:1] issue_history;
   logic context_done;
 
+  // the checks wait for a first reset, because random and gate-level starts leave the stages unknown until then
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_history <= '0;
@@ -394,7 +407,7 @@ module acp_context_pipeline
   assign context_done = (ram_write & |ram_enable) | rsp_valid;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (context_done == issue_history[6])
         else $error("context write or response not six cycles after c0");
 
