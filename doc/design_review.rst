@@ -25,9 +25,10 @@ First set
        tail changes that entry after the former has read it, so an event is
        lost or applied twice.
      - serious
-     - No end flag. A bucket ends by its count in flops, which drops when the
-       read is issued. An append to a bucket just emptied makes its slot head
-       and tail.
+     - No end flag. A bucket ends by a not-empty flag and a one-left flag in
+       flops, and the not-empty flag drops when the last read is issued. An
+       append to a bucket just emptied makes its slot head and tail and ignores
+       the link data that returns in that cycle.
      - ``make model``, ``+test=one_qp``, ``+test=full`` (planned)
    * - 2
      - APB context reads and writes had no path into or out of a slice. A
@@ -76,8 +77,8 @@ First set
        host.
      - serious
      - ``evt_ready`` is 0 in reset and during BIST. BIST waits until no event
-       is held and every pipeline is empty, and the SRAM contents are loaded
-       again after it.
+       is held and every pipeline and buffer that leads to an SRAM is empty,
+       and the SRAM contents are loaded again after it.
      - ``+test=clk_reset``, ``+test=bist`` (planned)
    * - 7
      - The slice outline of 150 x 100 um reads 53% only at synthesized area.
@@ -112,8 +113,9 @@ First set
        read them every cycle, and a 16-bit map entry needs a read-modify-write
        of a 64-bit row that has no write mask.
      - minor
-     - An APB write stops the merge for two cycles and is done as a
-       read-modify-write.
+     - A map or CQ command stops the merge until its stages are empty and then
+       takes the tables for two cycles. A map write is a read-modify-write of
+       its row.
      - ``+test=apb_traffic`` (planned)
    * - 11
      - ``bist`` left ``scan_en`` free, and the scan ports had no constraint
@@ -141,7 +143,7 @@ First set
      - The producer-index register file (4,096 flops) was missing from the
        top's cell budget and from the spine's area.
      - minor
-     - Counted in the top's 18,000 cells, rows clock-gated, and the spine's
+     - Counted in the top's cell estimate, rows clock-gated, and the spine's
        density checked at placement.
      - top placement run, spine utilization and congestion (planned)
 

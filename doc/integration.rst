@@ -56,6 +56,13 @@ through synchronizers inside the block, and the ``clk`` reset is stretched to
 behaviour after each reset, including the cycles for which ``evt_ready`` stays
 0, is given in Waterbuck-ACP interface, section Resets.
 
+``evt_ready``, ``cpl_valid`` and ``crd_valid`` are each the AND of a port
+register and the output of the ``rst_n`` synchronizer, and ``apb_ready`` is
+the output of the ``presetn`` synchronizer. They fall as soon as their reset
+is asserted, between clock edges. Logic on the chip that samples them must be
+in reset at the same time, or must treat a fall at an arbitrary time as
+asynchronous.
+
 After BIST every SRAM reads 0, so the contexts, the map and the CQ contexts
 must be loaded again over APB before traffic resumes.
 

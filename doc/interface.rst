@@ -39,7 +39,7 @@ Events
 
 ``evt_valid``, ``evt_data[127:0]`` in, ``evt_ready`` out. A word is accepted on
 a rising ``clk`` edge where both ``evt_valid`` and ``evt_ready`` are 1.
-``evt_ready`` comes from a register and does not depend on ``evt_valid`` or
+``evt_ready`` comes from registers and does not depend on ``evt_valid`` or
 ``evt_data`` in the same cycle.
 
 .. list-table:: Event word
@@ -75,9 +75,10 @@ a rising ``clk`` edge where both ``evt_valid`` and ``evt_ready`` are 1.
 
 ``evt_ready`` is 0 while the ``clk`` domain or any slice is in reset, for the
 first 16 cycles after the ``clk`` reset ends, while a BIST command waits or
-runs, and while the input register holds an event that its slice cannot take
-yet. The input register is a two-entry skid buffer, so with events spread
-over the slices one event is accepted every cycle.
+runs, and while the input register holds two events. The input register is a
+two-entry skid buffer. It holds two events only while the event at its head
+waits for its slice, so with events spread over the slices one event is
+accepted every cycle.
 
 Slice k serves the queue pairs with ``qp[1:0] == k``. Each slice accepts at
 most one event every two cycles. Events of one queue pair are applied in the
@@ -126,10 +127,11 @@ events. The order of records of different queue pairs is free.
 
 For each record the top reads the queue pair's map entry and the CQ context
 of its CQ. If the CQ context's enable bit is 0, the record is dropped and the
-drop counter (command ``STATS_READ``) counts it. Otherwise the record carries
-the CQ's producer index, and the index is then advanced to
-``(index + 1) & mask``. The producer indices of one CQ therefore appear on
-``cpl_*`` in consecutive order, in the order in which its records leave.
+drop counter (command ``STATS_READ``) counts it. The drop counter has 16 bits
+and wraps. Otherwise the record carries the CQ's producer index, and the index
+is then advanced to ``(index + 1) & mask``. The producer indices of one CQ
+therefore appear on ``cpl_*`` in consecutive order, in the order in which its
+records leave.
 
 Credits
 -------
@@ -212,8 +214,9 @@ APB registers
 ``apb_addr[15:0]``, ``apb_sel``, ``apb_enable``, ``apb_write``,
 ``apb_wdata[31:0]`` in, ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr`` out,
 on ``pclk``. Every access completes in its access phase with no wait state.
-``apb_ready`` is 0 while the ``pclk`` domain is in reset, so no access
-completes then.
+``apb_rdata`` and ``apb_slverr`` are registered at the end of the setup phase,
+so a read returns the register's value at that edge. ``apb_ready`` is 0 while
+the ``pclk`` domain is in reset, so no access completes then.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -248,9 +251,10 @@ completes then.
      - read data of the last command that ended
 
 A read of an address not listed, or a write to an RO address, ends with
-``apb_slverr`` and changes nothing. A write to INDEX or WDATA while
-STATUS.busy is 1 ends with ``apb_slverr`` and changes nothing, so the
-operands of a command stay stable while it runs. A write to COMMAND ends with
+``apb_slverr`` and changes nothing. A read of COMMAND returns 0 and ends
+without ``apb_slverr``. A write to INDEX or WDATA while STATUS.busy is 1 ends
+with ``apb_slverr`` and changes nothing, so the operands of a command stay
+stable while it runs. A write to COMMAND ends with
 ``apb_slverr`` and starts nothing while STATUS.busy is 1, while the ``clk``
 domain is not ready, or for an operation not listed below.
 
@@ -302,31 +306,44 @@ domain is not ready, or for an operation not listed below.
      - none
      - RDATA0 bits 15:0 = records dropped since reset
 
+CQ and producer-index operations use INDEX bits 7:0 and ignore bits 10:8.
+Each write operation leaves in RDATA the value that it wrote, placed as the
+matching read would return it. RDATA bits that an operation does not fill read
+0, and so does read data above a field that is narrower than its register.
+
 Map entry bits 7:0 give the CQ. Bits 15:8 are stored and read back, and have
-no other effect. CQ context bits 15:0 give the index mask and bit 16 the
-enable. Bits 63:17 are stored and read back. Read data of fields that are
-narrower than a register reads as 0 above the field.
+no other effect. The map holds four entries a row. The entry of queue pair
+``qp`` is in bank ``qp[10]``, row ``qp[9:2]``, bits 16e+15:16e of the row with
+e = ``qp[1:0]``. CQ context bits 15:0 give the index mask and bit 16 the
+enable. Bits 63:17 are stored and read back. The CQ context of CQ c is row c
+of its SRAM.
 
 A command is handed to the ``clk`` domain by a request and acknowledge
 handshake. STATUS.busy is 1 from the write to COMMAND until RDATA holds its
-result. Software polls STATUS until busy is 0.
+result. Software polls STATUS until busy is 0. STATUS.aborted is set when a
+``clk`` reset abandons a command, and it is cleared by the next accepted write
+to COMMAND or by a ``pclk`` reset.
 
 A context command enters the slice's context pipeline as a batch of its own.
 Its order against events of the same queue pair that are in the slice is
 free. The context then equals the result of some order of the command and
-those events. A map or CQ write stops the completion merge for two cycles
-and is done as a read-modify-write of the SRAM row, so a record that follows
-the write in the merge uses the new entry and one ahead of it the old one.
-Which records are ahead is free.
+those events. A map or CQ command stops the completion merge until the
+records already in it have passed their lookups, and then takes the tables for
+two cycles. A record that follows the command in the merge uses the new entry
+and one ahead of it the old one. A producer-index command passes the merge in
+order with the records, so the first record of that CQ behind a PI_WRITE
+carries the written index. Which records are ahead is free.
 
-BIST_RUN waits until no event is held anywhere and every pipeline and buffer
-that leads to an SRAM is empty. ``evt_ready`` is 0 from the command until it
-ends. If the host holds ``cpl_ready`` at 0 with records still to merge, the
-command waits. BIST leaves every SRAM word at 0. Contexts, map and CQ
-contexts must then be loaded again before traffic. The fail bits are, for
-slice k, bit 4k the event SRAM, 4k+1 the link SRAM, 4k+2 and 4k+3 context
-banks 0 and 1, then bit 16 and 17 map banks 0 and 1 and bit 18 the CQ
-context.
+BIST_RUN waits until no event is held anywhere, every pipeline and buffer that
+leads to an SRAM is empty, and every slice has sent its credit updates to the
+top, all for 16 cycles in a row. It does not wait for the completion output
+buffer or the top's credit buffers. ``evt_ready`` is 0 from the command until
+it ends. If the host holds ``cpl_ready`` at 0 with records still to merge, or
+``crd_ready`` at 0 until a slice cannot send its credit updates, the command
+waits. BIST leaves every SRAM word at 0. Contexts, map and CQ contexts must
+then be loaded again before traffic. The fail bits are, for slice k, bit 4k
+the event SRAM, 4k+1 the link SRAM, 4k+2 and 4k+3 context banks 0 and 1, then
+bit 16 and 17 map banks 0 and 1 and bit 18 the CQ context.
 
 Resets
 ------
@@ -335,17 +352,22 @@ A ``clk`` reset alone (``rst_n``) empties every buffer, bucket and pipeline,
 returns the free list to all 256 slots in each slice, clears the producer
 indices and the drop counter, and leaves SRAM contents as they were. Events
 in flight are lost. ``evt_ready``, ``cpl_valid`` and ``crd_valid`` are 0 in
-reset. A command that was in progress is abandoned. The ``pclk`` side sets
-STATUS.aborted, clears busy, and refuses commands until the ``clk`` domain is
-ready again. A context write that was abandoned may or may not have been
-done.
+reset, and they fall as soon as ``rst_n`` is asserted, without waiting for a
+``clk`` edge. After ``rst_n`` is released, ``evt_ready`` first rises after the
+83rd rising ``clk`` edge, or one edge later if the release falls within the
+synchronizer's setup window. A command that was in progress is abandoned. The
+``pclk`` side sets STATUS.aborted, clears busy, leaves RDATA unchanged, and
+refuses commands until the ``clk`` domain is ready again. A context write
+that was abandoned may or may not have been done.
 
 A ``pclk`` reset alone (``presetn``) clears STATUS and returns ``apb_ready``
-to 0 until it ends. INDEX and WDATA have no reset. A command that was
-handed to the ``clk`` domain still completes there. After the reset ends,
-STATUS.busy reads 1 for at least four ``pclk`` cycles and until the ``clk``
-side shows that no command is in progress, so a new command can never take
-the old command's acknowledge.
+to 0 until it ends. ``apb_ready`` falls as soon as ``presetn`` is asserted and
+rises after the second rising ``pclk`` edge that follows its release. INDEX,
+WDATA and RDATA have no reset. A command that was handed to the ``clk``
+domain still completes there, and its result is not copied to RDATA. After
+the reset ends, STATUS.busy reads 1 for at least four ``pclk`` cycles and
+until the ``clk`` side shows that no command is in progress, so a new command
+can never take the old command's acknowledge.
 
 Test
 ----
@@ -363,7 +385,10 @@ ports are registered on both sides. Flow-controlled interfaces use credits
 in place of ready. A sender starts with no credit. A receiver returns one
 credit for each entry of its buffer, one a cycle, starting 8 cycles after its
 own reset ends, and then one for each entry that it frees. The credit return
-is a one-cycle pulse.
+is a one-cycle pulse. Take edge 1 as the first rising ``clk`` edge at which
+the slice's ``rst_n`` is sampled high. ``evt_credit`` and ``reg_req_credit``
+then first rise at edge 9, and ``cpl_credit`` and ``crd_credit`` at edge 8,
+because the top's receivers leave reset one cycle before the slice.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +437,8 @@ is a one-cycle pulse.
      - sticky fail bits, event, link, context bank 0, context bank 1
    * - ``mbist_idle``
      - out
-     - no event held and every pipeline empty
+     - no event or command held, every pipeline empty, and the completion and
+       credit FIFOs sent
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
      - in
      - test, not registered

@@ -33,7 +33,7 @@ per cycle.
 .. table:: Levels
 
    =====  =============  =================  ================  =================
-   level  module         instances          cells (estimate)  SRAMs
+   level  module         instances          cells (plan)      SRAMs
    =====  =============  =================  ================  =================
    top    ``acp``        one                18,000            two map banks,
                                                               one CQ context
@@ -41,7 +41,8 @@ per cycle.
                          ``u_slice3``                         context banks
    =====  =============  =================  ================  =================
 
-The design holds 44,000 unique cells and about 122,000 placed cells.
+The design holds 44,000 unique cells and about 122,000 placed cells. The
+first synthesis figures are given in Sizing.
 
 .. table:: Memories (power figures are estimates)
 
@@ -68,14 +69,26 @@ There are 16 SRAMs in the slices and 3 in the top, 19 in all.
    ``BATCH_EVENTS``          8      most events in a batch
    ``SLOTS``                 256    event slots in a slice
    ``BUCKETS``               64     buckets in a slice
-   ``EVT_BUFFER_DEPTH``      4      event buffer in a slice
-   ``REG_BUFFER_DEPTH``      2      context command buffer in a slice
-   ``CPL_BUFFER_DEPTH``      4      the top's buffer for a slice's records
-   ``CRD_BUFFER_DEPTH``      4      the top's buffer for a slice's credit
-                                    updates
    ``CREDIT_START_DELAY``    8      wait before a receiver's first credit
    ``RESET_STRETCH_CYCLES``  64     length of a ``clk`` reset
    ========================  =====  ===========================================
+
+.. table:: Buffers
+
+   =========================  ==============  =======  ========================
+   buffer                     place           entries  set by
+   =========================  ==============  =======  ========================
+   input skid buffer          top             2        ``acp_event_steering``
+   event FIFO                 top, per slice  4        ``acp_event_steering``
+   event buffer               slice           4        ``EVT_BUFFER_DEPTH``
+   command buffer             slice           2        ``REG_BUFFER_DEPTH``
+   completion FIFO            slice           5        ``acp_slice``
+   credit FIFO                slice           5        ``acp_slice``
+   completion receive buffer  top, per slice  4        ``CPL_BUFFER_DEPTH``
+   credit receive buffer      top, per slice  4        ``CRD_BUFFER_DEPTH``
+   completion output buffer   top             6        ``acp_completion_merge``
+   credit output buffer       top             2        ``acp_credit_merge``
+   =========================  ==============  =======  ========================
 
 Slices and queue-pair steering
 ------------------------------
@@ -92,15 +105,21 @@ bucket in the slice  ``qp[7:2]``
 context bank         ``qp[2]``
 context row          ``qp[10:3]``
 map bank in the top  ``qp[10]``
+map row              ``qp[9:2]``
+entry in a map row   ``qp[1:0]``
 ===================  ============
 
+Entry e of a map row holds bits 16e+15:16e of the row.
+
 The top's input register is a two-entry skid buffer, which lets ``evt_ready``
-come from a register. Steering reads ``qp[1:0]`` of the event at its head and
-sends the event to that slice when it holds a credit for the slice's event
-buffer. The word sent (``slice_event_t``, 111 bits) carries the QP index in
-place of the QP number and leaves out the reserved bits. One event can leave
-the skid buffer each cycle. An event whose slice has no credit stays at the
-head, and the events behind it wait as well, whatever their slice.
+come from a register. One event a cycle can leave it for the four-entry event
+FIFO in the spine of the slice that ``qp[1:0]`` names. An event whose FIFO is
+full stays at the head of the skid buffer, and the events behind it wait as
+well, whatever their slice. ``evt_ready`` falls when the skid buffer would be
+full in the next cycle. Each spine FIFO sends to its slice while it holds a
+credit for the slice's event buffer. The word sent (``slice_event_t``, 111
+bits) carries the QP index in place of the QP number and leaves out the
+reserved bits.
 
 Each slice returns a credit for each entry of its four-entry event buffer that
 filing frees. Because filing takes at most one event every two cycles, a stream
@@ -111,9 +130,10 @@ Filing
 ------
 
 A slice keeps up to 256 events, one in each slot of its event SRAM. The free
-list holds the numbers of the free slots in flops and holds all 256 after
-reset. An accepted event takes a slot from the free list, and the slot returns
-to the list when the batch former has read its event.
+list is a 256-bit map in flops, with every slot free after reset. In each read
+slot the lowest free slot is found and registered, and filing takes it in the
+following write slot. A slot returns to the map in the write slot after the
+batch former has read its event.
 
 The SRAMs of a slice are single-port. A phase bit that starts at the end of
 reset and then toggles each cycle splits the cycles into write slots and read
@@ -123,63 +143,72 @@ Context pipeline).
 
 The bucket of an event is ``qp[7:2]``. Eight QPs share each bucket, and a
 bucket holds their events as one list in arrival order. The list is spread
-over the two SRAMs and a set of flops.
+over the two SRAMs and a set of flops. The bucket gives the low six bits of
+the QP index, so only ``qp[10:8]`` is kept with each slot number.
 
 .. table:: Bucket state
 
-   ==========================  ====================  ==========
-   item                        place                 bits
-   ==========================  ====================  ==========
-   head slot                   flops, per bucket     8
-   tail slot                   flops, per bucket     8
-   QP index of the head event  flops, per bucket     9
-   event count                 flops, per bucket     9
-   event                       event SRAM, per slot  111 of 128
-   next slot and its QP index  link SRAM, per slot   17 of 32
-   ==========================  ====================  ==========
+   ==============================  ====================  ==========
+   item                            place                 bits
+   ==============================  ====================  ==========
+   head slot                       flops, per bucket     8
+   tail slot                       flops, per bucket     8
+   head QP, ``qp[10:8]``           flops, per bucket     3
+   not empty                       flops, per bucket     1
+   one event left                  flops, per bucket     1
+   event                           event SRAM, per slot  111 of 128
+   next slot and its ``qp[10:8]``  link SRAM, per slot   11 of 32
+   ==============================  ====================  ==========
 
-An append in a write slot writes the event into its slot. If the bucket's
-count is not zero, the link entry of the old tail is written with the new slot
-and its QP index, and the tail moves to the new slot. If the count is zero,
-the new slot becomes head and tail and its QP index becomes the head QP. The
-count then rises by one.
+The two flags take the place of an event count. An append in a write slot
+writes the event into its slot, and the slot becomes the tail. If the bucket
+is not empty, the link entry of the old tail is written with the new slot and
+its QP bits, and the one-left flag is cleared. If the bucket is empty, the new
+slot also becomes the head, its QP bits become the head QP, and both flags are
+set.
 
 A read in a read slot reads the event SRAM and the link SRAM at the bucket's
-head, and the count drops by one when the read is issued. The data returns in
-the following cycle, which is a write slot. If the count is still above zero,
-the head moves to the slot named by the link entry and the head QP takes the
-QP index stored with it. If the count has reached zero, the link data is
-discarded.
+head. If the one-left flag is set, the not-empty flag drops as the read is
+issued. The data returns in the following cycle, which is a write slot. The
+head then moves to the slot named by the link entry, the head QP takes the QP
+bits stored with it, and the one-left flag is set if that slot is the tail.
+The read slot thus looks up one flag to know whether a read empties its
+bucket. After the last read the head of an empty bucket holds stale link data,
+which is never read.
 
-A list ends where its count says. The link SRAM carries no end marker,
-because filing writes only the old tail's entry and a reused slot keeps the
-link of its earlier use. The link entry of a bucket's last event is therefore
-never read as valid.
+A list ends where the flags say. The link SRAM carries no end marker, because
+filing writes only the old tail's entry and a reused slot keeps the link of
+its earlier use. The link entry of a bucket's last event is therefore never
+read as valid.
 
-The count rule also settles an append that arrives right after the last read.
-When the former reads the last event of a bucket, the count is zero from that
-read on, and an append in the next write slot takes the empty-bucket path and
-makes its slot head and tail. The stale link data that returns in the same
-cycle is discarded and does not overwrite the new head. An append that wrote
-the old tail's link entry instead would write an entry that the former has
-already read, and the new event would be lost.
+The flags also settle an append that arrives right after the last read. The
+not-empty flag is 0 from that read on, so an append in the next write slot
+takes the empty-bucket path and makes its slot head and tail. The stale link
+data that returns in the same cycle is ignored, because the append takes
+priority over the link entry. An append that wrote the old tail's link entry
+instead would write an entry that the former has already read, and the new
+event would be lost.
 
 Batch forming
 -------------
 
-The batch former serves the non-empty buckets in round-robin order. It has one
-open batch at a time, made of consecutive events of the head QP of one
-bucket, and it reads one event into it in each read slot.
+The batch former serves the non-empty buckets in round-robin order, starting
+after the bucket of the last batch started. The next bucket is chosen in each
+write slot and registered. The former has one open batch at a time, made of
+consecutive events of the head QP of one bucket, and it reads one event into
+it in each read slot. A new batch starts reading in the read slot in which the
+previous one is issued.
 
-A batch is complete when any of these holds:
+A batch ends when any of these holds:
 
 * it holds ``BATCH_EVENTS`` events,
 * its last event is a CPL or NAK event,
-* the next event in the bucket belongs to another QP.
+* the next event in the bucket belongs to another QP,
+* its bucket is empty.
 
-A batch may also be issued when its bucket is empty. Because all events of a QP
-lie in the same bucket and a bucket keeps arrival order, the events of a QP are
-applied in the order in which they were accepted.
+Because all events of a QP lie in the same bucket and a bucket keeps arrival
+order, the events of a QP are applied in the order in which they were
+accepted.
 
 A batch ends after its first CPL or NAK event because the context pipeline
 forms at most one completion record for a batch. Each CPL or NAK event then
@@ -188,25 +217,31 @@ one QP (CPL for request 10, CPL for request 11, then a NAK) would give three
 records when they fall into three batches and one record when they share a
 batch, and the output would depend on timing.
 
-A batch is issued into stage C0 of the context pipeline at the start of a slot
-when two rules allow it:
+The former decides in a read slot, and the batch enters stage C0 of the
+context pipeline in the write slot that follows. A batch that has ended is
+issued when two rules allow it:
 
-* it is not for the QP of the batch issued in the previous slot,
-* the slice's completion FIFO and credit FIFO have room for it and for all
-  batches already in C0 to C6.
+* it is not for the QP of the batch or command issued in the previous slot,
+* each FIFO that it will push to holds fewer than five reservations. These
+  are the completion FIFO if the batch holds a CPL or NAK event, and the
+  credit FIFO if its credit sum is not zero.
 
-A batch that may be issued but is held back by these rules keeps collecting
-events until it is complete. The first rule leaves a slot empty mainly when one
-bucket holds all the events waiting in the slice and its next events belong to
-the QP just issued.
+A batch that ended on an empty bucket and cannot issue yet takes any event of
+its QP that reaches the head of the bucket meanwhile. A full batch, or one that
+ends in a CPL or NAK event, waits unchanged. The first rule leaves a slot empty
+mainly when one bucket holds all the events waiting in the slice and its next
+events belong to the QP just issued.
 
-The second rule exists because the pipeline never stalls. A batch pushes at
-most one record and one update in C6, and at most four batches are in C0 to C6
-at once. Each FIFO therefore holds at least four entries.
+The second rule exists because the pipeline never stalls. An issued batch
+reserves an entry in each FIFO that it will push to, and the reservation is
+released when the entry leaves the FIFO for the top. That takes at least seven
+cycles, from the cycle after C0 to the cycle after the push in C6. A batch
+deciding in a read slot therefore finds up to four reservations held, and each
+FIFO has five entries. With four, every fifth slot would be lost.
 
-A context command from ``reg_*`` is a batch of its own. It takes the next slot
-that the two rules allow, ahead of any event batch, and it counts as a batch
-of its QP for the first rule.
+A context command from ``reg_*`` is a batch of its own. It needs no FIFO room,
+takes the issue slot ahead of any event batch when the first rule allows it,
+and counts as a batch of its QP for the first rule.
 
 Context pipeline
 ----------------
@@ -220,21 +255,21 @@ write slot. A bank thus never sees a read and a write in one cycle.
    =====  =====  ==============================================================
    stage  slot   work
    =====  =====  ==============================================================
-   C0     write  batch selected, bank and row decoded
-   C1     read   context SRAM read
-   C2     write  read data compared with the write-back in C6 and replaced by
-                 it for the same QP (the forward)
+   C0     write  batch issued, bank and row registered for the read
+   C1     read   context SRAM read, index compared with the batch in C5
+   C2     write  select among the read data, the write-back in C6 (the
+                 forward) and a command's word
    C3     read   window mark: each event's PSN offset from the base decoded and
                  ORed into the 64-bit window
-   C4     write  run of received PSNs from the base
-   C5     read   window shift, base advance, credit sum and counters,
-                 completion and credit records formed
-   C6     write  write-back, records pushed to their FIFOs
+   C4     write  run of received PSNs from the base, counters updated
+   C5     read   window shift and base advance, SRAM write registered
+   C6     write  write-back, record, credit update and response pushed
    =====  =====  ==============================================================
 
-Batch selection to context write takes six cycles, one fewer than the limit of
-seven. The distance in slots between two batches of one QP decides where the
-later one finds the earlier one's result.
+C0 to the context write takes six cycles. Because the issue decision is made in
+the read slot before C0, batch selection to context write takes seven cycles,
+which is the limit. The distance in slots between two batches of one QP
+decides where the later one finds the earlier one's result.
 
 =========================  ====================================================
 later batch issued         context seen by the later batch
@@ -254,21 +289,28 @@ the written word. A batch issued one slot later would be in C2 at t + 4 while
 A's result is formed only at t + 5, so no forward can serve it, and the issue
 rule keeps that case from arising.
 
-The forward is a 9-bit index compare and a 128-bit select, and it drives every
-window bit. It is the path at most risk in the slice. The SRAM's read data
+The forward drives every window bit and is the path at most risk in the
+slice. Its 9-bit index compare is made in C1, between the batch in C1 and a
+writing batch in C5, which reach C2 and C6 together in the next cycle. The
+result is registered, so C2 holds only the 128-bit select. The SRAM's read data
 arrives about 220 ps into C2 (an estimate, from the kit's typical-only SRAM
-model), which leaves about 0.9 ns for the compare, the select and the wires to
-the C3 registers.
+model), which leaves about 0.9 ns for the select and the wires to the C3
+registers.
 
-The counters in C5 follow Waterbuck-ACP interface, section Batches. The credit
-sum of a batch of
-eight events is at most 2,040, inside the 12-bit credit field. The record and
-update formed in C5 are pushed in C6.
+The counters in C4 follow Waterbuck-ACP interface, section Batches. The batch
+former adds up the credit fields as it collects the events, and C4 adds that
+sum to ``credit_total``. The sum of eight events is at most 2,040, inside the
+12-bit credit field. The completion record is the batch's CPL or NAK event,
+which the former keeps as the batch is collected, and it is pushed in C6.
 
-A context command passes through C2 to C6 like a batch. A read writes the
-unchanged word back, which spares the forward an exception for commands. A
-write replaces the word in C5. Both return the word written in C6 as their
-response on ``reg_rsp_*``.
+A context command passes the pipeline as a batch without events, and its run
+length is forced to 0, so the word passes unchanged even with window bit 0
+set. A write skips the SRAM read in C1 and enters its word in C2 in place of
+the read data. It is written in C6 and forwarded like any write-back. A read
+writes nothing, so it is never the source of a forward, and a batch of the same
+QP two slots later reads the same word from the SRAM. Both return the C6 word
+on ``reg_rsp_*``, which is the word read, forward included, or the word
+written.
 
 Window rules
 ------------
@@ -295,35 +337,61 @@ FIFO and credit FIFO in C6, and sends them to the top on ``cpl_*`` and
 ``crd_*`` as credits allow. The top rebuilds the QP number from the slice
 number and the QP index.
 
-The completion merge takes one record per cycle from the four slices' buffers
-in round-robin order. For each record it reads the QP's map entry, then the
-context of the CQ that the entry names. A record whose CQ has the enable bit at
-0 is dropped and counted. Otherwise the record leaves with the CQ number and
-the CQ's current producer index, and the index advances under the CQ's mask.
-The merge does not stall either. It takes a record from a slice only when its
-output queue has room for that record and the records already in the merge. A
-host that holds ``cpl_ready`` low fills the output queue and then the top's
-buffers, the slices then stop receiving credits, their FIFOs fill, and the
-issue rule stops the context pipelines.
+The completion merge admits at most one record a cycle from the four slices'
+receive buffers in round-robin order, and passes it through four stages.
 
-The map and the CQ context are read in each cycle of traffic and written only
-from APB. Because ``fakeram_256x64`` has no write mask and a map row holds four
-entries, a MAP_WRITE or CQ_WRITE stops the merge for two cycles, reads the row,
-and writes it back with the new entry. A MAP_READ or CQ_READ takes one cycle of
-the merge.
+.. table:: Completion merge
+
+   =======  ===================================================================
+   stage    work
+   =======  ===================================================================
+   map      map SRAM read, bank ``qp[10]``, row ``qp[9:2]``
+   lookup   CQ taken from entry ``qp[1:0]`` of the row, producer-index row
+            decoded
+   fetch    CQ context read, producer index read
+   update   enable and mask applied, record dropped and counted or pushed to
+            the output buffer with its producer index, index written back
+   =======  ===================================================================
+
+A record whose CQ has the enable bit at 0 is dropped and counted in a 16-bit
+drop counter, which wraps. Otherwise the record leaves with the CQ number and
+the CQ's current producer index, and the index advances under the CQ's mask.
+
+The merge does not stall either. It admits a record only when the output buffer
+has room for it and for every record in the four stages. At the full rate four
+records are in the stages and one is in the port register when the next one is
+admitted, so the output buffer holds six entries, the port register and a
+five-entry queue. A host that holds ``cpl_ready`` low fills the output buffer
+and then the receive buffers, the slices then stop receiving credits, their
+FIFOs fill, and the issue rule stops the context pipelines.
+
+The map and the CQ context are read by the merge and written only by commands.
+A MAP_READ, MAP_WRITE, CQ_READ or CQ_WRITE closes admission, waits until the
+four stages are empty, and then holds the tables for two cycles. In the first
+it reads the row, or writes the whole 64-bit row for a CQ_WRITE. In the second
+a MAP_WRITE writes the row back with the new entry, because
+``fakeram_256x64`` has no write mask and a map row holds four entries. Records
+admitted before the command see the old contents and those after it the new.
+A PI_READ or PI_WRITE takes one admission cycle and passes the stages as a
+token, which reads or writes the producer index in the update stage in order
+with the records around it.
 
 The producer indices change with each record, which the single-port CQ context
 SRAM could not serve with a read and a write each cycle. They sit in a register
-file of 256 rows of 16 flops, one row a CQ. The merge reads a row and writes
-the advanced index into it in the same cycle, and records of one CQ in
-consecutive cycles get consecutive indices with no bypass. Each row has a clock
-gate whose enable is the row's write select. Because the reset is synchronous,
-the enable also includes the reset, or the rows would keep their values through
-it. A PI_WRITE takes one cycle of the merge and cannot meet an increment in
-that cycle. The register file is about 6,000 cells of the top's 18,000.
+file of 256 rows of 16 flops, one row a CQ. The row is decoded in the lookup
+stage as two one-hot halves, read in the fetch stage and written in the update
+stage. The split keeps the increment apart from the write fan-out to 4,096
+flops, which together did not fit one cycle in trial placements. A record in the fetch stage misses a write to the same CQ
+made in that cycle, so in the update stage it takes the written value in place
+of the fetched one (the forward). Records of one CQ thus get consecutive
+indices in consecutive cycles too. Each row has a clock gate whose enable is
+the row's write select. Because the reset is synchronous, the enable also
+includes the reset, or the rows would keep their values through it.
 
-The credit merge takes one update per cycle from the four slices' buffers in
-round-robin order and sends it on ``crd_*``.
+The credit merge takes one update per cycle from the four slices' receive
+buffers in round-robin order into a two-entry output buffer, which sends it on
+``crd_*``. Its admission looks only at the registered count, so the second
+entry keeps one update a cycle going.
 
 APB slave and command hand-off
 ------------------------------
@@ -336,8 +404,9 @@ two-stage synchronizer (``acp_sync``).
 
 #. A write to COMMAND stores the operation, sets STATUS.busy and raises the
    request. The operation, INDEX and WDATA are held unchanged while busy is 1.
-#. The ``clk`` side sees the request, reads the held operands, and runs the
-   command. It stores the result in a register and raises the acknowledge.
+#. The ``clk`` side sees the request, copies the held operands into a
+   register of its own, and runs the command. It stores the result in a
+   register and raises the acknowledge.
 #. The ``pclk`` side sees the acknowledge, copies the result into RDATA and
    drops the request.
 #. The ``clk`` side sees the request fall and drops the acknowledge.
@@ -367,7 +436,8 @@ falls. The ``pclk`` side then drops the request, sets STATUS.aborted, clears
 busy, and refuses commands until ready returns. The ``clk`` reset lasts at
 least 64 cycles (80 ns, eight ``pclk`` cycles), which is longer than the
 ``pclk`` side needs to see it and drop the request. The ``clk`` side therefore
-cannot leave reset with the old request still raised.
+cannot leave reset with the old request still raised. As a second guard it
+reports ready only after it has seen the request low following its reset.
 
 Resets
 ------
@@ -395,11 +465,20 @@ each case. No port accepts a transfer while the logic behind it is in reset.
 ``clk`` domain is not ready. Between the top and the slices, a sender starts
 with no credit and sends nothing into a block in reset.
 
+The three ``clk`` outputs are each gated with the output of the ``rst_n``
+synchronizer, which is cleared asynchronously. They fall as soon as ``rst_n``
+is asserted, without waiting two edges for the stretched reset to clear the
+registers behind them. ``apb_ready`` is the output of the ``presetn``
+synchronizer itself.
+
 The ``clk`` reset is stretched to 64 cycles after its synchronizer releases it.
-The top drives a registered copy to the slices, and a slice may register it
-once more inside. Slice registers thus leave reset up to two cycles after the
-top's. The largest skew between any two ``clk`` registers is set at 4 cycles,
-which leaves two cycles for reset distribution inside either level.
+The stretch counter and two registers after it are cleared directly by the
+synchronizer output. One register gives the top's reset. The other drives the
+slices' ``rst_n``, and each slice registers it once more inside. Slice
+registers therefore enter reset one cycle after the top's and leave it two
+cycles after. The largest skew between any two ``clk`` registers is stated as 4
+cycles, which holds with two cycles to spare for reset distribution in either
+level, and the credit timing below is set against the 4 cycles.
 
 Without the stretch, a short ``rst_n`` pulse can reset the top while a slice's
 credit return is in flight, or reach a slice only after the top has left reset.
@@ -441,17 +520,35 @@ needs no correction because they compare locally.
    6        either  read 0           256
    =======  ======  ===============  ======
 
-A run takes 2,560 cycles (3.2 us) and a few cycles of latency. With solid
+A run takes 2,560 cycles (3.2 us). A flush of 16 cycles follows before the
+result is taken, because the slice collars see each operation up to three
+cycles late and their fail bits return over two registers. With solid
 backgrounds it finds stuck-at, transition, address decoder and inter-word
 coupling faults, and misses coupling between bits of one word.
 
-BIST_RUN first waits until no event is held anywhere and all pipelines and
-buffers that lead to an SRAM are empty. The slices report this on
-``mbist_idle``. ``evt_ready`` is 0 from the command until the run ends, and a
-host that holds ``cpl_ready`` low with records left keeps the command waiting.
-BIST leaves all SRAM words at 0. The free lists and buckets need no reset
-afterwards, because BIST starts only when all slots are free, but contexts, map
-and CQ contexts must be loaded again before traffic.
+BIST_RUN holds ``evt_ready`` at 0 from the command until the run ends. Before
+the run starts it waits until the following have been empty for 16 consecutive
+cycles:
+
+* in the top, the skid buffer, the spine event FIFOs and the event registers
+  to the slices,
+* in the top, the completion merge's input registers, receive buffers and
+  four stages,
+* in every slice, as reported on ``mbist_idle``, the input registers, the event
+  and command buffers, the buckets, the batch former, the context pipeline,
+  the command response, and the completion and credit FIFOs with their output
+  registers.
+
+The 16 cycles cover words and idle reports that are still crossing the
+boundary registers. The command does not wait for the completion output
+buffer or for the top's credit buffers, which lead to no SRAM. A slice's credit
+FIFO leads to no SRAM either, but the slice reports idle only once it is
+empty. A host that holds ``cpl_ready`` low while records are still ahead of the
+output buffer, or holds ``crd_ready`` low until a slice's credit FIFO cannot
+drain, keeps the command waiting. BIST leaves all SRAM words at 0. The free
+lists and buckets need no reset afterwards, because BIST starts only when all
+slots are free, but contexts, map and CQ contexts must be loaded again before
+traffic.
 
 Scan
 ----
@@ -691,8 +788,10 @@ costs hold buffers at the SRAM inputs. Clock buffers around the context banks
 are spread out, since that region has the densest power.
 
 Clock gates are ``acp_clock_gate`` instances (ICG cells) with their test enable
-on ``test_mode``. The top has 256 of them on the producer-index rows. ``pclk``
-has a small separate tree in the spine.
+on ``test_mode``. The top has 316 on ``clk``, 256 of them on the
+producer-index rows and the others on FIFO entries and command registers, and
+8 on ``pclk`` for the APB registers. The slice has none. ``pclk`` has a small
+separate tree in the spine.
 
 Power plan
 ----------
@@ -763,12 +862,31 @@ Sizing
 ------
 
 ``BATCH_EVENTS`` sets the size of the batch registers, the C3 decoders (one
-per event) and the C5 credit adder, and so most of the slice's context
-pipeline. It is planned at 8 and accepted from 4 to 12. The value is set from
-the first synthesis, and the chosen value and the slice cell count that it
-gave are recorded with that run in the run records. The credit field of
+per event) and the C4 drop sum, and so most of the slice's context pipeline.
+It is planned at 8 and accepted from 4 to 12. The credit field of
 ``slice_credit_t`` (12 bits) holds the sum of up to 16 events of 255 credits,
 and the batch count field of ``acp_pkg`` holds up to 15 events.
+
+The first synthesis estimates below come from yosys with the SRAMs as black
+boxes. They are not the flow's figures, which replace them.
+
+.. table:: First synthesis estimates (yosys)
+
+   ===============================  ================  ============
+   block                            ``BATCH_EVENTS``  cells
+   ===============================  ================  ============
+   slice                            8                 about 25,300
+   context pipeline of a slice      4                 6,354
+   context pipeline of a slice      8                 8,057
+   context pipeline of a slice      12                9,815
+   top, without the slices          8                 22,448
+   ===============================  ================  ============
+
+At 8 the slice stays below the planned 26,000 cells, so ``BATCH_EVENTS``
+stays at 8. The top is about a quarter above its planned 18,000 cells. At the
+slice's average cell size that puts the spine at about 50% after synthesis in
+place of the 45% given in Utilization, and the spine's density is checked at
+placement.
 
 Verification
 ------------
@@ -814,7 +932,9 @@ checks that the events of each QP are applied once each and in arrival order.
 ``formal/slice_pipeline.m`` follows a slice cycle by cycle through filing,
 batch forming and the context pipeline, with only the stalls and forwards given
 here, and checks that each batch sees the results of all earlier batches of its
-QP. Each counterexample becomes a bench case.
+QP. It keeps an event count for each bucket, where the RTL keeps the not-empty
+and one-left flags, which stand for the count's tests against zero and one.
+Each counterexample becomes a bench case.
 
 Targets
 -------
