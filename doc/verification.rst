@@ -1,0 +1,345 @@
+Waterbuck-ACP verification
+==========================
+
+The testbench ``acp_tb`` (``tb/acp_tb.sv``) drives the top ``acp`` through its
+ports alone and checks every output against the reference model
+(``model/acp_model.py``). Both are written from Waterbuck-ACP interface and not
+from the RTL. The slices are tested where they stand, so the slice level runs
+the same bench with ``dut.u_slice0`` as its instance.
+
+Testbench
+---------
+
+The bench has two script threads. The event thread runs on ``clk``. It offers
+events, sets the host's readiness, applies ``rst_n``, marks figures and waits
+for outputs to drain. The APB thread runs on ``pclk`` and makes register
+accesses and commands, including ``presetn`` pulses. The threads order their
+steps by numbered signals, so an APB command can be placed during traffic or
+between two phases of it. Monitors on the ``clk`` side take every completion
+record and credit update and check them as they arrive.
+
+Inputs change and outputs are sampled on falling clock edges, and a handshake
+counts for the rising edge that follows. ``clk`` takes its period from
+``+period_ns`` (1.25 ns). ``pclk`` runs at 10.038 ns and starts 0.377 ns late,
+so its phase against ``clk`` drifts through every run. Resets are asserted and
+released 0.2 ns after a rising edge, away from any sampling point. Both resets
+are low at power-up, and nothing is judged until reset has acted.
+
+``cpl_ready`` and ``crd_ready`` are drawn each cycle from a percentage that
+the script sets. The draw uses the bench's own generator, seeded from the run
+name and ``+seed``, so that a gate-level run with another ``$urandom`` seed
+sees the same stimulus.
+
+Every run loads the maps, CQ contexts and contexts it uses through APB before
+traffic, and loads them again after BIST. Queue pairs whose context is not
+checked are not loaded, because their records and credits do not depend on it.
+
+Test cases
+----------
+
+``model/gen_cases.py`` writes the stimulus and expected results of every run
+into ``tests/cases/RUN/``. The files are read with ``$readmemh`` and are
+regenerated with ``python3 model/gen_cases.py``.
+
+.. table:: Case files
+
+   ================  ==========================================================
+   file              contents
+   ================  ==========================================================
+   ``events.hex``    event thread script, one operation a line (160 bits)
+   ``apb.hex``       APB thread script, one operation a line (320 bits)
+   ``records.hex``   expected completion records in event order, each with its
+                     event number and a flag for records that a reset may lose
+   ``credits.hex``   expected credit sum of each queue pair, with the same flag
+   ``contexts.hex``  allowed contexts, grouped by the number of the read that
+                     checks them
+   ================  ==========================================================
+
+Running the bench
+-----------------
+
+Sign-off builds and runs the bench with ``signoff run signoff/acp.toml --only
+design,bench``. For a run by hand, Verilator builds it with ``--binary
+--timing`` from ``rtl/common/acp_pkg.sv``, the other RTL files in the order of
+``designs/acp.json``, the kit's SRAM models, ``tb/models/ICGx1_ASAP7_75t_R.sv``
+for the clock gate cell and ``tb/acp_tb.sv``. The kit's SRAM models OR each
+write into the old word, so a run-time copy under ``build/`` with that line
+corrected must be used. Each run starts from the project root with its plusargs
+followed by ``+period_ns=1.25``.
+
+Reference model
+---------------
+
+The model applies a batch as the section Batches of Waterbuck-ACP interface
+gives it. It produces the records of each queue pair in order, with the CQ
+from the map and the drops of disabled CQs, the credit sum of each queue pair
+and the context of each checked queue pair.
+
+Because the cut between batches is free, the model gives a set of allowed
+contexts. It follows every way of cutting a queue pair's events into batches
+of at most ``BATCH_EVENTS`` events, where a batch ends after its first CPL or
+NAK. Where every event lies within 64 PSNs of the base, the set holds one
+context, and the generator stops if a run meant to be exact gives more. An
+event 64 or more beyond the base at its batch start gives two outcomes. After
+a ``clk`` reset the set holds the context after every prefix of the events
+that were in flight. A context read during traffic may return any of these
+intermediate contexts, and a context write during traffic may fall anywhere
+among the events of its queue pair.
+
+``model/test_acp_model.py`` checks the model against 14 cases computed by hand
+from the interface, among them the window edge, old PSNs, saturation, the
+full run of 64, the batch end after a CPL and the record layout. It runs with
+``python3 -m pytest model/test_acp_model.py``.
+
+Checks
+------
+
+.. table:: Checks of every run
+
+   ===================  =======================================================
+   check                rule
+   ===================  =======================================================
+   records              Each record equals the next expected record of its
+                        queue pair in bits 103:0. A record with none expected
+                        fails, and every expected record must arrive.
+   CQ                   The ``cq`` field equals the map entry. After a map
+                        write during traffic, the new CQ may follow the old
+                        one but never the reverse, and events accepted after
+                        the command ended must use the new one.
+   producer index       Each index is the CQ's previous one plus one under its
+                        mask. It starts at 0 after every ``clk`` reset, or at
+                        the value of ``PI_WRITE``. ``PI_READ`` at the end must
+                        equal the bench's count.
+   credits              The updates of a queue pair add up to the sum of its
+                        credit fields and never exceed it. An update with no
+                        credit or with reserved bits set fails.
+   contexts             ``CTX_READ`` after traffic returns one of the allowed
+                        contexts.
+   held outputs         ``cpl_data`` and ``crd_data`` stay unchanged while
+                        valid is 1 and ready is 0.
+   reset                ``evt_ready``, ``cpl_valid`` and ``crd_valid`` are 0
+                        from 6 cycles after ``rst_n`` falls. ``cpl_valid`` and
+                        ``crd_valid`` stay 0 until 64 cycles after it rises,
+                        and ``evt_ready`` until 80 cycles after. ``apb_ready``
+                        is 0 from the second ``pclk`` cycle of ``presetn``
+                        until two falling ``pclk`` edges after it rises.
+   BIST                 ``evt_ready`` is 0 from 16 cycles after the command
+                        write until 96 cycles before the APB side reads busy
+                        at 0. The fail bits and the SRAMs read 0 afterwards.
+   APB                  ``apb_slverr``, read data and STATUS are as the script
+                        gives them.
+   watchdog             A run ends after 400,000 ``clk`` cycles, and every
+                        wait has its own limit.
+   ===================  =======================================================
+
+The reset windows follow from the two-stage synchronizer, the stretch of 64
+cycles and the 16 cycles of ``evt_ready`` at 0 that follow it. The 6 cycles
+cover the reset skew of 4 cycles and the output register. The BIST margin
+covers the acknowledge crossing to ``pclk`` and one STATUS read.
+
+Runs
+----
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 24 64 12
+
+   * - run
+     - stimulus
+     - cycles
+   * - ``+test=throughput``
+     - 2,400 events back to back over the slices with the host always ready.
+       The rate is taken over events 200 to 2,199.
+     - 11,337
+   * - ``+test=virus``
+     - The power virus in two phases (see Power virus).
+     - 7,876
+   * - ``+test=random +seed=1``
+     - 1,500 events of every kind over 24 queue pairs, some of which share a
+       bucket, with random gaps and reserved bits. Host readiness changes from
+       0 to 100% every 250 events. The CQs have masks of 7, 0x3F and 0xFF, one
+       is disabled, and producer indices start near their wrap.
+     - 17,199
+   * - ``+test=one_qp``
+     - 3,040 events, two slices at a time, each slice at its full rate of one
+       event every other cycle. In every slice one queue pair first runs alone,
+       then a long run of it is queued while the host holds off, then it is
+       mixed with a queue pair of the same bucket and with one of another
+       bucket. ACK and CPL PSNs arrive as shuffled blocks of 8 to 32, so the
+       base advances by runs of every length, and every slot is reused several
+       times.
+     - 9,370
+   * - ``+test=window_edge``
+     - Eight sequences, each sent once packed behind a host stall and once 12
+       cycles apart. They cover offsets 63, 64 and beyond, PSNs behind the base
+       and 2\ :sup:`23` away, the full run of 64, PSN wrap, NAK and drop
+       saturation, credit and completion count wrap, and a preloaded window.
+       Then every slice gets runs of every length from 1 to 64, each closed by
+       a CPL at the base and followed by an ACK exactly 64 beyond the new base,
+       which must be dropped.
+     - 19,737
+   * - ``+test=full``
+     - 1,536 events over all 64 buckets of every slice, two queue pairs a
+       bucket in turn. The host holds off until the input has refused for 200
+       cycles, by which time at least 1,024 events (256 a slice) must have been
+       accepted. The run measures 1,100.
+     - 6,696
+   * - ``+test=apb_traffic``
+     - Traffic over 16 queue pairs while APB reads a context, reads and
+       rewrites a busy CQ, loads a spare CQ and its producer index, moves a
+       busy queue pair's map entry to the spare CQ and writes a context.
+       Register refusals are tried first and the drop count is read at the end.
+     - 11,578
+   * - ``+test=bist``
+     - Traffic, then BIST_RUN while held records make it wait. INDEX, WDATA and
+       COMMAND writes are refused meanwhile. The fail bits and the SRAMs read
+       0, and the run reloads and sends traffic again.
+     - 13,923
+   * - ``+test=clk_reset``
+     - ``rst_n`` low for 200 cycles while 120 events are held and a BIST_RUN
+       waits. STATUS shows the abort and a command is refused. New events are
+       offered from the release and the first is taken in the first cycle of
+       ``evt_ready``.
+     - 9,956
+   * - ``+test=pclk_reset``
+     - ``presetn`` low for 3 cycles just after a context write was handed over,
+       and for 2 cycles with nothing in flight, both in mid-traffic. The first
+       access starts in the first ``pclk`` cycle after the release and reads
+       busy, a command is refused, and the handed-over write still completes.
+     - 8,085
+   * - ``+test=review_cases``
+     - CPL, CPL and NAK of one queue pair queued behind eight other buckets,
+       with producer indices from 0xFFFE. Then ``presetn`` while a context read
+       is in flight and the host holds records, followed by a write to another
+       queue pair. Last, a ``rst_n`` pulse of 3 cycles while 120 events are
+       held, and 800 events through a full slice with host backpressure.
+     - 12,951
+   * - ``+test=pi_sweep``
+     - ``PI_WRITE`` of a different value to each of the 256 CQs, then
+       ``PI_READ`` of all of them.
+     - 65,928
+
+All twelve runs take 5.7 s of simulation in ``signoff run signoff/acp.toml
+--only design,bench``, and ``pi_sweep`` alone half of their cycles.
+
+Power virus
+-----------
+
+Phase one queues 28 runs of ``BATCH_EVENTS`` events in each slice while the
+host holds off, each run seven ACKs and a CPL of one queue pair, and then
+releases them, so that the slices apply full batches. Phase two fills the
+buckets again with 200 events a slice, alternating two queue pairs within each
+bucket so that every event read ends a batch. It then releases the host and
+offers one event every cycle, spread evenly with a new queue pair on each
+event. Half the events are CPLs without credit and half ACKs with credit, so
+every batch gives exactly one output and the merges run at one record and one
+credit update a cycle. Power and IR are taken between ``virus_start_ns`` and
+``virus_end_ns``, which equal the bounds of phase two.
+
+.. table:: Figures printed by the bench
+
+   =========================================  ======
+   figure                                     value
+   =========================================  ======
+   ``events_per_kcycle``                      1000
+   ``virus_phase1_start_ns``                  6482
+   ``virus_phase1_end_ns``                    7094
+   ``virus_phase1_records_per_kcycle``        229
+   ``virus_phase1_credits_per_kcycle``        290
+   ``virus_phase2_start_ns``                  8094
+   ``virus_phase2_end_ns``                    9094
+   ``virus_phase2_records_per_kcycle``        985
+   ``virus_phase2_credits_per_kcycle``        985
+   ``virus_start_ns``, ``virus_end_ns``       8094, 9094
+   =========================================  ======
+
+Four slices applying a batch in every slot give two outputs a cycle, so 985
+records and 985 credit updates per 1,000 cycles show a batch in nearly every
+slot of phase two. Phase one is bounded by a full batch every 16 cycles in
+each slice (250 per 1,000 cycles). Its end mark comes after the outputs were
+quiet for 64 cycles.
+
+Results
+-------
+
+.. table:: Sign-off checks of the bench on the RTL
+
+   ==========================  ================================================
+   check                       result
+   ==========================  ================================================
+   bench                       12 of 12 runs pass, 5.7 s of simulation
+   coverage                    passes
+   mutants, all modules        26 of 30 caught (85% needed)
+   mutants, control logic      18 of 20 caught (70% needed)
+   ==========================  ================================================
+
+Four mutants over all modules survive. One removes a slot from a free list,
+which leaves the slice one event short of its capacity, and the interface
+gives no exact capacity to test. One holds the clear of the BIST fail bits,
+which shows only with a faulty SRAM. One clocks a producer-index row on the
+falling edge, which a simulation without delays does not show. One changes
+when the batch former records its bucket, and no run shows a difference at
+the ports. Of the two survivors in control logic, one also removes a free
+slot and one holds a bucket of one slice out of a selection.
+
+Checking the checks
+-------------------
+
+Each check was seen to fail once on a bad input, in scratch copies of the case
+files or of the bench.
+
+.. table:: Checks made to fail
+
+   ====================  ============================================  ==============
+   check                 bad input                                     failing run
+   ====================  ============================================  ==============
+   record fields         one PSN bit of an expected record             throughput
+   CQ                    the CQ of an expected record                  throughput
+   unexpected record     one expected record removed                   one_qp
+   missing record        one expected record added                     one_qp
+   credits               one credit sum off by one                     random, seed 1
+   contexts              one bit of an allowed context                 one_qp
+   lost events           only the first allowed context after reset    clk_reset
+   window edge           either outcome removed (both are produced)    window_edge
+   drop count            expected ``STATS_READ`` off by one            random, seed 1
+   APB error             ``apb_slverr`` expected on a legal write      apb_traffic
+   STATUS after presetn  busy expected at 0                            pclk_reset
+   input full            1,024 raised to 1,200                         full
+   producer index sweep  one read-back value                           pi_sweep
+   producer index        bench count advanced by two                   review_cases
+   map change            new CQ required from the command write        apb_traffic
+   throughput            limit raised to 1001                          throughput
+   reset windows         80 cycles raised to 90, 64 raised to 300      clk_reset
+   held outputs          held data compared inverted                   random, seed 1
+   BIST window           margin set to 0                               bist
+   zero credit           rule inverted                                 throughput
+   ``apb_ready``         rule inverted                                 pclk_reset
+   presetn release       window widened to three edges                 pclk_reset
+   run length            one node of the run tree forced wrong in a    window_edge
+                         scratch copy of the RTL
+   ====================  ============================================  ==============
+
+Not checked
+-----------
+
+The following are outside the bench or left free by the interface:
+
+- the order of records of different queue pairs, how events are cut into
+  batches, and the number of credit updates
+- RDATA after a write command, and whether STATUS.aborted clears when the next
+  command starts
+- a CQ write that changes the enable or the mask while the CQ has records in
+  flight
+- a context write abandoned by a ``clk`` reset
+- the exact number of events the input takes before it refuses (only the
+  lower bound of 256 a slice), so a slot lost from the free list goes unseen
+- whether a context read waits behind records that the host holds (the
+  ``review_cases`` run holds them, but the read may finish first)
+- the SRAM activity of the virus, which the bench cannot see (its output
+  rates are the evidence)
+- the drop counter beyond its first values
+- the fail bits of a faulty SRAM, because the bench cannot plant a fault in
+  an SRAM
+- the scan chains, which have their own shift simulation, and the
+  ``acp_slice`` ports, which are reached only through the top
+- random stimulus beyond seed 1
