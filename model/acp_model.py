@@ -240,22 +240,34 @@ class Reference:
         self.cqs = {}
         self.producer_index = [0] * CQ_COUNT
         self.dropped_records = 0
+        self.cleared = False
 
     def clk_reset(self):
         self.producer_index = [0] * CQ_COUNT
         self.dropped_records = 0
 
     def bist(self):
-        self.map = {qp: 0 for qp in self.map}
-        self.cqs = {cq: CqContext.from_word(0) for cq in self.cqs}
+        """BIST leaves every SRAM word at 0. The producer indices are left
+        alone here, since the interface does not say what BIST does to them;
+        cases write them again before they are used."""
+        self.map = {}
+        self.cqs = {}
+        self.cleared = True
 
     def cq_of(self, qp):
+        if self.cleared:
+            return self.map.get(qp, 0) & 0xFF
         return self.map[qp] & 0xFF
+
+    def cq_context(self, cq_number):
+        if self.cleared:
+            return self.cqs.get(cq_number, CqContext.from_word(0))
+        return self.cqs[cq_number]
 
     def record_for(self, event):
         """The record an event gives, or None if its CQ is disabled."""
         cq_number = self.cq_of(event.qp)
-        cq = self.cqs[cq_number]
+        cq = self.cq_context(cq_number)
         if not cq.enable:
             self.dropped_records = min(self.dropped_records + 1, 0xFFFF)
             return None

@@ -31,6 +31,10 @@ EV_CLK_RESET = 0x07
 EV_MARK = 0x08
 EV_MEASURE = 0x09
 EV_FILL = 0x0A
+EV_HOLD = 0x0B
+EV_REFUSE = 0x0C
+EV_HELD = 0x0D
+EV_LIMIT = 0x0E
 
 # apb thread operations
 AP_END = 0x00
@@ -50,6 +54,7 @@ CHECK_EXACT = 1
 CHECK_CONTEXT_SET = 2
 CHECK_PI = 3
 CHECK_SWITCH = 4
+CHECK_FULL = 5
 
 # names the bench prints for MARK, by number
 FIGURES = ["virus_phase1_start_ns", "virus_phase1_end_ns",
@@ -75,6 +80,7 @@ class Case:
         self.events = []
         self.records = []
         self.credit_totals = {}
+        self.credit_counts = {}
         self.lossy_credits = set()
         self.known = {}
         self.pending = {}
@@ -175,6 +181,24 @@ class Case:
     def measure(self, start):
         self.event_op(EV_MEASURE, 1 if start else 0)
 
+    def hold(self, records=0):
+        """Completions held from here on, after exactly records more leave."""
+        self.event_op(EV_HOLD, records)
+
+    def refuse(self, event, cycles):
+        """The input must refuse event for cycles; it is withdrawn and sent later."""
+        self.event_op(EV_REFUSE, cycles, event.word())
+
+    def held_base(self):
+        self.event_op(EV_HELD, 1 << 23)
+
+    def held(self, count):
+        """Events accepted since held_base less records taken since."""
+        self.event_op(EV_HELD, count)
+
+    def accept_limit(self, cycles):
+        self.event_op(EV_LIMIT, cycles)
+
     def fill(self, refuse_cycles, minimum, count):
         """The next count events are sent with the host holding off until
         the input refuses for refuse_cycles; the host then lets go."""
@@ -238,8 +262,8 @@ class Case:
     def apb_read(self, address, expect, mask=0xFFFFFFFF, error=False):
         self.apb_op(AP_READ, address, expect, mask | (1 << 32 if error else 0))
 
-    def poll(self, mask, value):
-        self.apb_op(AP_POLL, mask, value)
+    def poll(self, mask, value, limit=0):
+        self.apb_op(AP_POLL, mask, value, limit)
 
     def preset(self, cycles):
         self.apb_op(AP_PRESET, cycles)
@@ -262,25 +286,32 @@ class Case:
     def wait_ready(self):
         self.poll(STATUS_BUSY | STATUS_CLK_READY, STATUS_CLK_READY)
 
-    def load_cq(self, cq, mask=0xFFFF, enable=True, upper=0):
+    def write_command(self, op, index, value, echo):
+        """A write command; with echo, RDATA must then hold the value written."""
+        if echo:
+            self.command(op, index, value, check=CHECK_FULL, expect=value)
+        else:
+            self.command(op, index, value)
+
+    def load_cq(self, cq, mask=0xFFFF, enable=True, upper=0, echo=False):
         value = CqContext(mask, enable, upper)
         self.reference.cqs[cq] = value
-        self.command(OP_CQ_WRITE, cq, value.word())
+        self.write_command(OP_CQ_WRITE, cq, value.word(), echo)
 
-    def load_map(self, qp, cq, upper=0):
+    def load_map(self, qp, cq, upper=0, echo=False):
         self.reference.map[qp] = upper << 8 | cq
-        self.command(OP_MAP_WRITE, qp, upper << 8 | cq)
+        self.write_command(OP_MAP_WRITE, qp, upper << 8 | cq, echo)
 
-    def load_pi(self, cq, value):
+    def load_pi(self, cq, value, echo=False):
         self.reference.producer_index[cq] = value
-        self.command(OP_PI_WRITE, cq, value)
+        self.write_command(OP_PI_WRITE, cq, value, echo)
 
-    def load_context(self, qp, context):
+    def load_context(self, qp, context, echo=False):
         self.known[qp] = {context}
         self.pending[qp] = []
         self.shadow[qp] = context
         self.recent_bases[qp] = deque([context.base_psn], BATCH_EVENTS)
-        self.command(OP_CTX_WRITE, qp, context.word())
+        self.write_command(OP_CTX_WRITE, qp, context.word(), echo)
 
     def random_context(self, counters=True):
         def counter():
@@ -344,7 +375,7 @@ class Case:
 
         # table depths of the bench, each with room for its end marker
         assert len(self.event_ops) < 16384 and len(self.apb_ops) < 8192, self.name
-        assert len(self.records) < 4096 and len(self.credit_totals) < 2048, self.name
+        assert len(self.records) < 8192 and len(self.credit_totals) < 2048, self.name
         assert len(self.set_entries) < 8192, self.name
         path = os.path.join(folder, self.name)
         os.makedirs(path, exist_ok=True)
@@ -362,7 +393,8 @@ class Case:
         credits = []
         for qp in sorted(self.credit_totals):
             flags = CREDIT_LOSSY if qp in self.lossy_credits else 0
-            credits.append(flags << 56 | qp << 32 | self.credit_totals[qp])
+            count = self.credit_counts.get(qp, 0)
+            credits.append(flags << 56 | count << 48 | qp << 32 | self.credit_totals[qp])
         dump("credits.hex", 16, credits)
         dump("contexts.hex", 40, (set_id << 128 | word for set_id, word in self.set_entries))
         return len(self.events), len(self.records), self.set_count
@@ -669,15 +701,104 @@ def window_case():
     return case
 
 
+# Events that one slice holds when the host holds every completion and each
+# event is a CPL without credit, so that each batch is one event: the skid
+# buffer, the slice's spine FIFO and event buffer, every slot, the batch
+# waiting in the former, then the records of the completion FIFO, the top's
+# receive buffer and the completion output buffer (specification, Buffers).
+SLICE_HOLD = 2 + 4 + 4 + 256 + 1 + 5 + 4 + 6
+
+
+def capacity_phase(case, slice_index, many_first, read_signals=None):
+    """Fills one slice, frees scattered slots twice and fills it again.
+
+    Events alternate between 32 buckets and one bucket. The former serves the
+    buckets in turn, so a release frees mostly the slots of the 32 buckets,
+    every other slot in the lower half, while their neighbours stay in use.
+    Swapping the order moves the freed slots to the other parity.
+    """
+    many = [qp_number(slice_index, 1 + j, 3) for j in range(32)]
+    single = qp_number(slice_index, 0, 3)
+    sequence = [0]
+
+    def next_event():
+        pair, position = divmod(sequence[0], 2)
+        sequence[0] += 1
+        qp = many[pair % len(many)] if (position == 0) == many_first else single
+        return case.make_event(KIND_CPL, qp, credit=0)
+
+    case.held_base()
+    case.hold(0)
+    case.accept_limit(400)
+    for _ in range(SLICE_HOLD):
+        case.send(next_event())
+    for release in (66, 40, 0):
+        waiting = next_event()
+        case.refuse(waiting, 100)
+        case.held(SLICE_HOLD)
+        if read_signals and release == 66:
+            full, answered = read_signals
+            case.event_op(EV_SIGNAL, full)
+            case.event_op(EV_WAIT, answered)
+        if release == 0:
+            break
+        case.hold(release)
+        case.send(waiting)
+        for _ in range(release - 1):
+            case.send(next_event())
+    case.accept_limit(0)
+    case.ready(100, 100)
+    case.send(waiting)
+    case.drain()
+
+
 def full_case():
     case = Case("full", 15)
     case.start_up()
+
+    # after BIST every map entry names CQ 0, so no queue pair needs a map write
+    case.command(OP_BIST_RUN, check=CHECK_FULL, expect=0)
+    case.reference.bist()
+    case.load_cq(0, mask=0x3FF)
+    case.load_pi(0, 0x3F0)
     case.load_cq(0x60)
     tracked = [qp_number(s, b, h) for s in range(4) for b, h in ((5, 0), (40, 1))]
     for qp in tracked:
         case.load_map(qp, 0x60)
         case.load_context(qp, case.random_context(counters=False))
     case.apb_then_events()
+
+    # exact capacity of each slice, with a context read while it is full
+    for s in range(4):
+        signals = (case.new_signal(), case.new_signal())
+        capacity_phase(case, s, True, signals)
+        case.apb_op(AP_WAIT, signals[0])
+        case.start(OP_CTX_READ, qp_number(s, 50, 7))
+        case.poll(STATUS_BUSY, 0, limit=40)
+        for w in range(4):
+            case.apb_read(ADDR_RDATA + 4 * w, 0)
+        case.apb_op(AP_SIGNAL, signals[1])
+    for s in range(4):
+        capacity_phase(case, s, False)
+
+    # a run of three events of one queue pair in every bucket of every slice,
+    # filed while the former waits for credit room, must give one batch
+    case.ready(100, 0)
+    blockers = [qp_number(s, 63, 7) for s in range(4)]
+    for _ in range(16):
+        for qp in blockers:
+            case.send(case.make_event(KIND_CPL, qp, credit=case.rng.randint(1, 255)))
+    case.idle(200)
+    for bucket in range(64):
+        for _ in range(3):
+            for s in range(4):
+                qp = qp_number(s, bucket, 6)
+                kind = case.rng.choice([KIND_ACK, KIND_CRD])
+                case.send(case.make_event(kind, qp, credit=case.rng.randint(1, 255)))
+                case.credit_counts[qp] = 1
+    case.idle(50)
+    case.ready(100, 100)
+    case.drain()
 
     # every bucket of every slice, two queue pairs a bucket in turn, so that
     # each batch holds one event and the host stall stops the former early
@@ -694,7 +815,7 @@ def full_case():
     case.ready(100, 100)
     case.drain()
     case.events_then_apb()
-    check_all(case, tracked, [0x60])
+    check_all(case, tracked, [0x60, 0])
     return case
 
 
@@ -789,6 +910,17 @@ def bist_case():
     load_queue_pairs(case, qps, cqs)
     case.apb_then_events()
 
+    def after_bist():
+        case.reference.bist()
+        for qp in qps:
+            case.known[qp] = {Context()}
+
+    def reload(mask):
+        for cq in cqs:
+            case.load_cq(cq, mask=mask)
+            case.load_pi(cq, rng.randrange(mask + 1))
+        load_queue_pairs(case, qps, cqs)
+
     case.ready(100, 100)
     for _ in range(300):
         case.send(case.make_event(case.random_kind(), rng.choice(qps)))
@@ -815,22 +947,58 @@ def bist_case():
     case.ready(100, 100)
     case.drain()
     case.poll(READY_STATUS, STATUS_CLK_READY)
-    case.apb_read(ADDR_RDATA, 0)
-    case.reference.bist()
-    for qp in qps:
-        case.known[qp] = {Context()}
+    for w in range(4):
+        case.apb_read(ADDR_RDATA + 4 * w, 0)
+    after_bist()
 
     # every SRAM reads back 0
     for qp in qps[:4]:
-        case.command(OP_CTX_READ, qp, check=CHECK_EXACT, expect=0)
-        case.command(OP_MAP_READ, qp, check=CHECK_EXACT, expect=0)
+        case.command(OP_CTX_READ, qp, check=CHECK_FULL, expect=0)
+        case.command(OP_MAP_READ, qp, check=CHECK_FULL, expect=0)
     for cq in cqs:
-        case.command(OP_CQ_READ, cq, check=CHECK_EXACT, expect=0)
+        case.command(OP_CQ_READ, cq, check=CHECK_FULL, expect=0)
+
+    # credit updates that a slice cannot send make the command wait
+    reload(0xFFF)
+    case.apb_then_events()
+    case.ready(100, 0)
+    for i in range(40):
+        case.send(case.make_event(KIND_CPL, qps[i % 2], credit=rng.randint(1, 255)))
+    case.idle(100)
+    case.events_then_apb()
+    case.start(OP_BIST_RUN)
+    case.apb_idle(30)
+    case.apb_read(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY)
+    case.apb_then_events()
+    case.ready(100, 100)
+    case.drain()
+    case.poll(READY_STATUS, STATUS_CLK_READY)
+    for w in range(4):
+        case.apb_read(ADDR_RDATA + 4 * w, 0)
+    after_bist()
+
+    # records in the output buffer and updates in the top's credit buffers do
+    # not hold the command, and leave unchanged after it
+    reload(0xFF)
+    case.apb_then_events()
+    case.ready(0, 0)
+    for s in range(4):
+        qp = next(qp for qp in qps if qp & 3 == s)
+        case.send(case.make_event(KIND_CPL, qp, credit=rng.randint(1, 255)))
+    case.idle(150)
+    case.events_then_apb()
+    case.start(OP_BIST_RUN)
+    case.poll(READY_STATUS, STATUS_CLK_READY, limit=300)
+    for w in range(4):
+        case.apb_read(ADDR_RDATA + 4 * w, 0)
+    case.apb_then_events()
+    case.ready(100, 100)
+    case.drain()
+    after_bist()
 
     # reload and run again
-    for cq in cqs:
-        case.load_cq(cq, mask=0xFFF)
-    load_queue_pairs(case, qps, cqs)
+    case.events_then_apb()
+    reload(0xFFF)
     case.apb_then_events()
     case.ready(70, 70)
     for _ in range(300):

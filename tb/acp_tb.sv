@@ -15,6 +15,10 @@ module acp_tb;
   localparam logic [7:0] EV_MARK = 8'h08;
   localparam logic [7:0] EV_MEASURE = 8'h09;
   localparam logic [7:0] EV_FILL = 8'h0A;
+  localparam logic [7:0] EV_HOLD = 8'h0B;
+  localparam logic [7:0] EV_REFUSE = 8'h0C;
+  localparam logic [7:0] EV_HELD = 8'h0D;
+  localparam logic [7:0] EV_LIMIT = 8'h0E;
 
   localparam logic [7:0] AP_END = 8'h00;
   localparam logic [7:0] AP_SIGNAL = 8'h05;
@@ -32,6 +36,7 @@ module acp_tb;
   localparam logic [3:0] CHECK_CONTEXT_SET = 4'd2;
   localparam logic [3:0] CHECK_PI = 4'd3;
   localparam logic [3:0] CHECK_SWITCH = 4'd4;
+  localparam logic [3:0] CHECK_FULL = 4'd5;
 
   // registers and operations
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
@@ -55,7 +60,7 @@ module acp_tb;
 
   // table sizes
   localparam int SCRIPT_DEPTH = 16384;
-  localparam int RECORD_DEPTH = 4096;
+  localparam int RECORD_DEPTH = 8192;
   localparam int CREDIT_DEPTH = 2048;
   localparam int SET_DEPTH = 8192;
   localparam int QP_COUNT = 2048;
@@ -73,7 +78,8 @@ module acp_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int RESET_SETTLE = 6;
   localparam int OUTPUT_QUIET_AFTER_RESET = 64;
-  localparam int READY_QUIET_AFTER_RESET = 80;
+  localparam int READY_RISE_EDGE = 83;
+  localparam int APB_READY_RISE_EDGE = 2;
   localparam int BIST_READY_MARGIN = 96;
   localparam int MIN_EVENTS_PER_KCYCLE = 990;
 
@@ -152,6 +158,8 @@ module acp_tb;
   logic [31:0] credit_expected [QP_COUNT];
   bit credit_lossy [QP_COUNT];
   logic [31:0] credit_sum [QP_COUNT];
+  int credit_updates_expected [QP_COUNT];
+  int credit_updates [QP_COUNT];
 
   // producer indices and map changes
   logic [15:0] next_pi [CQ_COUNT];
@@ -173,6 +181,12 @@ module acp_tb;
   int lost_before;
   bit flags [FLAG_COUNT];
   int cpl_percent;
+  int cpl_allowance;
+  int accept_limit;
+  int held_base_accepted;
+  int held_base_records;
+  int release_edges;
+  int preset_release_edges;
   int crd_percent;
   logic [31:0] random_state;
   int quiet_cycles;
@@ -185,7 +199,6 @@ module acp_tb;
   bit crd_stalled;
   logic [31:0] crd_stalled_data;
   int preset_cycles;
-  int preset_release_cycles;
   bit bist_watch;
   longint bist_start_cycle;
   longint bist_first_ready;
@@ -260,6 +273,8 @@ module acp_tb;
       credit_expected[q] = '0;
       credit_lossy[q] = 1'b0;
       credit_sum[q] = '0;
+      credit_updates_expected[q] = 0;
+      credit_updates[q] = 0;
       switch_active[q] = 1'b0;
       switch_cq[q] = '0;
       switch_seen[q] = 1'b0;
@@ -280,6 +295,7 @@ module acp_tb;
       qp = int'(credit_table[i][42:32]);
       credit_expected[qp] = credit_table[i][31:0];
       credit_lossy[qp] = credit_table[i][56];
+      credit_updates_expected[qp] = int'(credit_table[i][55:48]);
     end
 
     if (event_script[0][159:152] == EV_END && apb_script[0][319:312] == AP_END)
@@ -345,6 +361,7 @@ module acp_tb;
     next_pi[cq] = (pi + 16'd1) & cq_mask[cq];
 
     records_taken++;
+    if (cpl_allowance > 0) cpl_allowance--;
     record_received[entry] = 1'b1;
     record_pointer[qp] = record_next[entry];
     if (!record_table[entry][152]) mandatory_received++;
@@ -355,6 +372,7 @@ module acp_tb;
 
     qp = int'(crd_data[31:21]);
     credits_taken++;
+    credit_updates[qp]++;
     if (crd_data[20:12] != '0) error($sformatf("credit update %08h has reserved bits set", crd_data));
     if (crd_data[11:0] == '0) error($sformatf("credit update of qp %03h carries no credit", qp));
     credit_sum[qp] += 32'(crd_data[11:0]);
@@ -379,11 +397,21 @@ module acp_tb;
     for (int c = 0; c < CQ_COUNT; c++) next_pi[c] = '0;
   endfunction
 
+  // edges since a reset release, counted where the reset inputs are steady
+  always @(posedge clk) begin
+    if (!rst_n) release_edges = 0;
+    else if (release_edges < 1000) release_edges++;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) preset_release_edges = 0;
+    else if (preset_release_edges < 1000) preset_release_edges++;
+  end
+
   always @(negedge clk) begin
     if ($realtime > 2.0) begin
       bit settled;
       bit outputs_quiet;
-      bit ready_quiet;
 
       cycle++;
       if (cycle > WATCHDOG_CYCLES) begin
@@ -392,7 +420,8 @@ module acp_tb;
       end
 
       // host readiness for the coming edge
-      cpl_ready = (next_random() % 100) < 32'(cpl_percent);
+      if (cpl_allowance >= 0) cpl_ready = cpl_allowance > 0;
+      else cpl_ready = (next_random() % 100) < 32'(cpl_percent);
       crd_ready = (next_random() % 100) < 32'(crd_percent);
 
       // reset windows
@@ -405,19 +434,24 @@ module acp_tb;
         reset_end = cycle;
       end
       settled = cycle - reset_start >= RESET_SETTLE;
-      outputs_quiet = settled && (in_reset || cycle - reset_end < OUTPUT_QUIET_AFTER_RESET);
-      ready_quiet = settled && (in_reset || cycle - reset_end < READY_QUIET_AFTER_RESET);
+      outputs_quiet = in_reset || release_edges < OUTPUT_QUIET_AFTER_RESET;
 
       if (cycle > RESET_SETTLE) begin
-        if (ready_quiet && evt_ready) error("evt_ready is 1 in reset");
+        if (in_reset && evt_ready) error("evt_ready is 1 in reset");
         if (outputs_quiet && cpl_valid) error("cpl_valid is 1 in reset");
         if (outputs_quiet && crd_valid) error("crd_valid is 1 in reset");
+
+        if (!in_reset && release_edges < READY_RISE_EDGE && evt_ready)
+          error($sformatf("evt_ready rose after edge %0d of the reset release, expected edge %0d",
+                          release_edges, READY_RISE_EDGE));
+        if (!in_reset && release_edges == READY_RISE_EDGE && !evt_ready)
+          error($sformatf("evt_ready still 0 after edge %0d of the reset release", READY_RISE_EDGE));
 
         if (!outputs_quiet) begin
           if (cpl_valid && cpl_ready) take_record();
           if (crd_valid && crd_ready) take_credit();
         end
-        if (!outputs_quiet && !in_reset) begin
+        if (!outputs_quiet) begin
           if (cpl_stalled && cpl_valid && cpl_data != cpl_stalled_data)
             error("cpl_data changed while cpl_ready was 0");
           if (crd_stalled && crd_valid && crd_data != crd_stalled_data)
@@ -448,10 +482,10 @@ module acp_tb;
       if (preset_cycles >= 2 && apb_ready) error("apb_ready is 1 in reset");
 
       // the synchronizer holds the pclk domain in reset for two more edges
-      if (!presetn) preset_release_cycles = 0;
-      else if (preset_release_cycles < 3) preset_release_cycles++;
-      if (presetn && preset_release_cycles <= 2 && apb_ready)
-        error("apb_ready is 1 before the pclk reset synchronizer released");
+      if (presetn && preset_release_edges < APB_READY_RISE_EDGE && apb_ready)
+        error($sformatf("apb_ready rose after edge %0d of the presetn release", preset_release_edges));
+      if (presetn && preset_release_edges == APB_READY_RISE_EDGE && !apb_ready)
+        error($sformatf("apb_ready still 0 after edge %0d of the presetn release", APB_READY_RISE_EDGE));
     end
   end
 
@@ -459,8 +493,10 @@ module acp_tb;
 
   task automatic offer(input logic [127:0] word, input int refuse_limit, inout bit refused);
     int waited;
+    int limit;
 
     waited = 0;
+    limit = accept_limit > 0 ? accept_limit : EVENT_TIMEOUT;
     evt_data = word;
     evt_valid = 1'b1;
     while (!evt_ready) begin
@@ -470,8 +506,9 @@ module acp_tb;
         refused = 1'b1;
         return;
       end
-      if (waited > EVENT_TIMEOUT) begin
-        error($sformatf("event %0d not accepted in %0d cycles", accepted_count, EVENT_TIMEOUT));
+      if (waited > limit) begin
+        error($sformatf("event %0d not accepted in %0d cycles", accepted_count, limit));
+        evt_valid = 1'b0;
         return;
       end
     end
@@ -512,6 +549,10 @@ module acp_tb;
     @(posedge clk);
     #(0.2);
     rst_n = 1'b0;
+    #(0.05);
+    if (evt_ready || cpl_valid || crd_valid)
+      error($sformatf("evt_ready %0d, cpl_valid %0d, crd_valid %0d just after rst_n fell",
+                      evt_ready, cpl_valid, crd_valid));
     repeat (cycles) @(posedge clk);
     #(0.3);
     rst_n = 1'b1;
@@ -523,6 +564,7 @@ module acp_tb;
     bit released;
     int start_count;
 
+    cpl_allowance = -1;
     cpl_percent = 0;
     crd_percent = 0;
     released = 1'b0;
@@ -547,6 +589,21 @@ module acp_tb;
       step++;
     end
     if (!released) error("input never refused");
+  endtask
+
+  // the word must stay refused for the whole wait, and is then withdrawn
+  task automatic refuse(input logic [127:0] word, input int cycles);
+    bit refused;
+    int saved_limit;
+
+    saved_limit = accept_limit;
+    accept_limit = 0;
+    refused = 1'b0;
+    offer(word, cycles, refused);
+    accept_limit = saved_limit;
+    if (!refused) error($sformatf("event %0d accepted beyond the input's capacity", accepted_count - 1));
+    evt_valid = 1'b0;
+    @(negedge clk);
   endtask
 
   task automatic mark(input int figure);
@@ -589,6 +646,7 @@ module acp_tb;
         end
         EV_IDLE: repeat (int'(a)) @(negedge clk);
         EV_READY: begin
+          cpl_allowance = -1;
           cpl_percent = int'(a[7:0]);
           crd_percent = int'(a[15:8]);
         end
@@ -610,6 +668,18 @@ module acp_tb;
           end
         end
         EV_FILL: fill(int'(a), int'(data[31:16]), int'(data[15:0]), step);
+        EV_HOLD: cpl_allowance = int'(a);
+        EV_REFUSE: refuse(data, int'(a));
+        EV_HELD: begin
+          if (a[23]) begin
+            held_base_accepted = accepted_count;
+            held_base_records = records_taken;
+          end else if ((accepted_count - held_base_accepted) - (records_taken - held_base_records) != int'(a[15:0])) begin
+            error($sformatf("%0d events held when the input refused, %0d expected",
+                            (accepted_count - held_base_accepted) - (records_taken - held_base_records), a[15:0]));
+          end
+        end
+        EV_LIMIT: accept_limit = int'(a);
         default: begin
           error($sformatf("unknown event operation %02h", op));
           return;
@@ -623,7 +693,9 @@ module acp_tb;
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] value,
                             output logic [31:0] read_value, output bit slverr);
     int waited;
+    bit ready_before;
 
+    ready_before = apb_ready && presetn;
     apb_sel = 1'b1;
     apb_enable = 1'b0;
     apb_write = write;
@@ -632,6 +704,8 @@ module acp_tb;
     @(negedge pclk);
     apb_enable = 1'b1;
     waited = 0;
+    if (ready_before && presetn && !apb_ready)
+      error($sformatf("apb access to %04h took a wait state", address));
     while (!apb_ready) begin
       @(negedge pclk);
       waited++;
@@ -678,19 +752,18 @@ module acp_tb;
       if (bist_first_ready >= 0 && bist_first_ready < cycle - BIST_READY_MARGIN)
         error($sformatf("evt_ready rose at cycle %0d, after BIST_RUN at %0d and before its end near %0d",
                         bist_first_ready, bist_start_cycle, cycle));
-      if ((status & STATUS_ABORTED) == 0)
-        for (int c = 0; c < CQ_COUNT; c++) cq_known[c] = 1'b0;
     end
   endtask
 
-  task automatic poll(input logic [31:0] mask, input logic [31:0] value);
+  task automatic poll(input logic [31:0] mask, input logic [31:0] value, input int limit);
     logic [31:0] status;
 
-    for (int i = 0; i < POLL_LIMIT; i++) begin
+    for (int i = 0; i < (limit > 0 ? limit : POLL_LIMIT); i++) begin
       read_status(status);
       if ((status & mask) == value) return;
     end
-    error($sformatf("STATUS %08h never matched %08h under mask %08h", status, value, mask));
+    error($sformatf("STATUS %08h did not match %08h under mask %08h in %0d reads", status, value, mask,
+                    limit > 0 ? limit : POLL_LIMIT));
   endtask
 
   function automatic int words_in(input logic [3:0] code);
@@ -750,7 +823,7 @@ module acp_tb;
     logic [31:0] word;
 
     issue(code, index, wdata, check);
-    poll(STATUS_BUSY, '0);
+    poll(STATUS_BUSY, '0, 0);
 
     case (code)
       OP_CQ_WRITE: begin
@@ -764,12 +837,12 @@ module acp_tb;
 
     if (check == CHECK_NONE || check == CHECK_SWITCH) return;
     result = '0;
-    for (int w = 0; w < words_out(code); w++) begin
+    for (int w = 0; w < (check == CHECK_FULL ? 4 : words_out(code)); w++) begin
       apb_read_checked(ADDR_RDATA + 16'(4 * w), word);
       result[32*w +: 32] = word;
     end
     case (check)
-      CHECK_EXACT:
+      CHECK_EXACT, CHECK_FULL:
         if (result != expect_value)
           error($sformatf("operation %0d index %03h: read %032h, expected %032h", code, index, result, expect_value));
       CHECK_CONTEXT_SET:
@@ -786,6 +859,8 @@ module acp_tb;
     @(posedge pclk);
     #(1.0);
     presetn = 1'b0;
+    #(0.05);
+    if (apb_ready) error("apb_ready is 1 just after presetn fell");
     index_known = 1'b0;
     for (int w = 0; w < 4; w++) wdata_known[w] = 1'b0;
     repeat (cycles) @(posedge pclk);
@@ -837,7 +912,7 @@ module acp_tb;
         end
         AP_COMMAND: run_command(a[19:16], {5'b0, a[10:0]}, data, a[23:20], int'(b), expect_value);
         AP_START: issue(a[19:16], {5'b0, a[10:0]}, data, CHECK_NONE);
-        AP_POLL: poll(32'(a), b);
+        AP_POLL: poll(32'(a), b, int'(data[15:0]));
         AP_PRESET: preset(int'(a));
         AP_IDLE: repeat (int'(a)) @(negedge pclk);
         default: begin
@@ -877,6 +952,8 @@ module acp_tb;
         error($sformatf("qp %03h never used cq %02h after its map write", q, switch_cq[q]));
       if (credit_lossy[q] ? credit_sum[q] > credit_expected[q] : credit_sum[q] != credit_expected[q])
         error($sformatf("qp %03h: %0d credits returned, %0d expected", q, credit_sum[q], credit_expected[q]));
+      if (credit_updates_expected[q] > 0 && credit_updates[q] != credit_updates_expected[q])
+        error($sformatf("qp %03h: %0d credit updates, %0d expected", q, credit_updates[q], credit_updates_expected[q]));
     end
   endtask
 
@@ -934,7 +1011,12 @@ module acp_tb;
     cpl_stalled_data = '0;
     crd_stalled_data = '0;
     preset_cycles = 0;
-    preset_release_cycles = 3;
+    release_edges = 0;
+    preset_release_edges = 0;
+    cpl_allowance = -1;
+    accept_limit = 0;
+    held_base_accepted = 0;
+    held_base_records = 0;
     bist_watch = 1'b0;
     bist_start_cycle = 0;
     bist_first_ready = -1;

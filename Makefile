@@ -1,0 +1,113 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+NUM_CORES := 8
+
+.PHONY: all
+all: slice-place check-floorplan
+
+# Each stage depends on a hash of its inputs' content. The hash file is
+# rewritten only when that content changes, so dates alone redo nothing.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# acp_slice
+SLICE ?= build/acp_slice
+SLICE_RTL ?= rtl/common/acp_pkg.sv \
+	$(filter-out rtl/common/acp_pkg.sv,$(sort $(wildcard rtl/common/acp_*.sv))) \
+	$(sort $(wildcard rtl/slice/*.sv))
+SLICE_ORFS_RESULTS := $(SLICE)/orfs/results/asap7/acp_slice/base
+
+# The platform sets its own list, so DFFHQx4, which has no scan twin, is barred here.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_ORFS = PROJECT_ROOT=$(CURDIR) SLICE_BUILD=$(CURDIR)/$(SLICE) \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/acp_slice/config.mk \
+	WORK_HOME=$(CURDIR)/$(SLICE)/orfs \
+	SLICE_RTL="$(abspath $(SLICE_RTL))" \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+	NUM_CORES=$(NUM_CORES)
+
+$(SLICE)/hash/synth: FORCE
+	$(call content_hash,$(SLICE_RTL) flow/acp_slice/config.mk flow/acp_slice/func.sdc,$(SLICE_DONT_USE))
+
+$(SLICE)/1_synth.v: $(SLICE)/hash/synth
+	rm -rf $(SLICE)/orfs
+	$(SLICE_ORFS) do-yosys-canonicalize
+	$(SLICE_ORFS) do-yosys
+	cp $(SLICE)/orfs/reports/asap7/acp_slice/base/synth_stat.txt $(SLICE)/1_synth.stat
+	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
+
+.PHONY: slice-synth
+slice-synth: $(SLICE)/1_synth.v
+
+# own Tcl stages, run in the ORFS environment of the slice's config
+SLICE_STAGE = $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acp_slice/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+$(SLICE)/hash/floorplan: $(SLICE)/1_synth.v FORCE
+	$(call content_hash,$< flow/acp_slice/floorplan.tcl flow/common/scan.tcl flow/acp_slice/config.mk flow/acp_slice/func.sdc)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/hash/floorplan | $(SLICE)/1_synth.v
+	$(call SLICE_STAGE,floorplan,2_floorplan)
+
+$(SLICE)/hash/pdn: $(SLICE)/2_floorplan.odb FORCE
+	$(call content_hash,$< flow/acp_slice/pdn.tcl flow/acp_slice/config.mk)
+
+$(SLICE)/3_pdn.odb: $(SLICE)/hash/pdn | $(SLICE)/2_floorplan.odb
+	$(call SLICE_STAGE,pdn,3_pdn)
+
+$(SLICE)/hash/place: $(SLICE)/3_pdn.odb FORCE
+	$(call content_hash,$< flow/acp_slice/place.tcl flow/common/scan.tcl flow/common/timing.tcl flow/acp_slice/config.mk flow/acp_slice/func.sdc)
+
+$(SLICE)/4_place.odb: $(SLICE)/hash/place | $(SLICE)/3_pdn.odb
+	$(call SLICE_STAGE,place,4_place)
+
+.PHONY: slice-floorplan slice-pdn slice-place
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-pdn: $(SLICE)/3_pdn.odb
+slice-place: $(SLICE)/4_place.odb
+
+# checks of the placed slice, one session a mode
+SLICE_PLACED ?= $(SLICE)/4_place.odb
+SLICE_CHECK = CHECK_ODB=$(abspath $(SLICE_PLACED)) CHECK_MODE=$(1) CHECK_LAYOUT=$(2) \
+	CHECK_SDC="$(abspath $(or $(SLICE_CHECK_SDC),flow/acp_slice/$(1).sdc))" \
+	CHECK_REPORT=$(CURDIR)/$(SLICE)/reports/check_$(1).rpt \
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=check_$(1)
+
+.PHONY: ci-slice-place early-slice check-floorplan
+ci-slice-place: $(SLICE_PLACED)
+	@mkdir -p $(SLICE)/reports
+	$(call SLICE_CHECK,func,1)
+	$(call SLICE_CHECK,shift,0)
+	$(call SLICE_CHECK,bist,0)
+	@cat $(SLICE)/reports/check_{func,shift,bist}.rpt
+
+early-slice: $(SLICE_PLACED)
+	signoff run signoff/acp_slice.toml --early $(SLICE_PLACED)
+
+check-floorplan: $(SLICE_PLACED)
+	openroad -python -exit scripts/check_floorplan.py $(SLICE_PLACED) flow/acp_slice/config.mk signoff/pending
+
+# trial global route and layout picture of the placed slice, for run records
+.PHONY: slice-congestion
+slice-congestion: $(SLICE)/4_place.odb
+	$(call SLICE_STAGE,congestion,4_congestion)
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+.PHONY: slice-image
+slice-image: $(SLICE)/4_place.odb
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py $(SLICE)/4_place.def $(SLICE)/reports/4_place.png \
+	  $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+	  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef
+
+-include flow/acp/acp.mk

@@ -1,0 +1,90 @@
+# acp, the top: synthesis with acp_slice as a black box, then own Tcl stages
+
+TOP := build/acp
+TOP_RTL ?= rtl/common/acp_pkg.sv \
+	$(filter-out rtl/common/acp_pkg.sv,$(sort $(wildcard rtl/common/acp_*.sv))) \
+	$(sort $(wildcard rtl/slice/*.sv)) \
+	$(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := flow/acp/func.sdc flow/acp/shift.sdc flow/acp/bist.sdc
+TOP_THREADS := 4
+TOP_DONT_USE := $(SLICE_DONT_USE)
+
+TOP_ORFS = PROJECT_ROOT=$(CURDIR) \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/acp/config.mk \
+	WORK_HOME=$(CURDIR)/$(TOP)/orfs \
+	TOP_RTL="$(abspath $(TOP_RTL))" \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	NUM_CORES=$(TOP_THREADS)
+
+TOP_OPENROAD = TOP_BUILD=$(TOP) openroad -exit -no_init -threads $(TOP_THREADS)
+
+# synthesis
+$(TOP)/hash/synth: FORCE
+	$(call content_hash,$(TOP_RTL) flow/acp/config.mk flow/acp/synth_blackbox.tcl flow/acp/func.sdc,$(TOP_DONT_USE))
+
+$(TOP)/1_synth.v: $(TOP)/hash/synth
+	rm -rf $(TOP)/orfs
+	$(TOP_ORFS) do-yosys-canonicalize
+	$(TOP_ORFS) do-yosys
+	cp $(TOP)/orfs/reports/asap7/acp/base/synth_stat.txt $(TOP)/1_synth.stat
+	cp $(TOP)/orfs/results/asap7/acp/base/1_2_yosys.v $@
+
+.PHONY: top-synth
+top-synth: $(TOP)/1_synth.v
+
+# constraints before routing, on the synthesized netlist unless another database is named,
+# with the slice's timing model so that paths at its pins are judged too
+TOP_EARLY ?= $(TOP)/1_synth.v
+
+.PHONY: early-top
+early-top: $(TOP_EARLY) $(TOP)/views/acp_slice.lef
+	signoff run signoff/acp.toml -j $(TOP_THREADS) --early $(TOP_EARLY) --out $(TOP)/early
+
+# views of the placed slice: an abstract, and a timing model a corner, each in its own session
+SLICE_PLACED := $(SLICE)/4_place.odb
+SLICE_VIEWS = PROJECT_ROOT=$(CURDIR) SLICE_PLACED=$(CURDIR)/$(SLICE_PLACED) VIEW_ROLE=$(2) \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/acp_slice/config.mk \
+	WORK_HOME=$(CURDIR)/$(TOP)/views/orfs \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+	NUM_CORES=$(TOP_THREADS) \
+	CORNER=$(1) \
+	run RUN_SCRIPT=$(CURDIR)/flow/acp/slice_views.tcl RUN_LOG_NAME_STEM=slice_views_$(2)
+
+$(TOP)/hash/views: $(SLICE_PLACED) FORCE
+	$(call content_hash,$< flow/acp/slice_views.tcl flow/acp_slice/func.sdc flow/acp_slice/config.mk)
+
+$(TOP)/views/acp_slice.lef: $(TOP)/hash/views | $(SLICE_PLACED)
+	$(call SLICE_VIEWS,WC,slow)
+	$(call SLICE_VIEWS,TC,typical)
+	$(call SLICE_VIEWS,BC,fast)
+
+.PHONY: slice-views
+slice-views: $(TOP)/views/acp_slice.lef
+
+# own Tcl stages, run in the ORFS environment of the top's config
+TOP_STAGE = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acp/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+$(TOP)/hash/floorplan: $(TOP)/1_synth.v $(TOP)/views/acp_slice.lef FORCE
+	$(call content_hash,$(TOP)/1_synth.v $(TOP)/views/acp_slice.lef $(TOP)/views/acp_slice_slow.lib flow/acp/floorplan.tcl flow/common/scan.tcl flow/acp/config.mk flow/acp/func.sdc)
+
+$(TOP)/2_floorplan.odb: $(TOP)/hash/floorplan | $(TOP)/1_synth.v $(TOP)/views/acp_slice.lef
+	$(call TOP_STAGE,floorplan,2_floorplan)
+
+$(TOP)/hash/pdn: $(TOP)/2_floorplan.odb FORCE
+	$(call content_hash,$< flow/acp/pdn.tcl flow/acp/config.mk)
+
+$(TOP)/3_pdn.odb: $(TOP)/hash/pdn | $(TOP)/2_floorplan.odb
+	$(call TOP_STAGE,pdn,3_pdn)
+
+$(TOP)/hash/place: $(TOP)/3_pdn.odb FORCE
+	$(call content_hash,$< flow/acp/place.tcl flow/common/scan.tcl flow/common/timing.tcl flow/acp/config.mk flow/acp/func.sdc)
+
+$(TOP)/4_place.odb: $(TOP)/hash/place | $(TOP)/3_pdn.odb
+	$(call TOP_STAGE,place,4_place)
+
+.PHONY: top-floorplan top-pdn top-place
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb

@@ -1,0 +1,32 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = acp
+export DESIGN_NICKNAME  = acp
+
+# sources, passed in by flow/acp/acp.mk
+export VERILOG_FILES    = $(TOP_RTL)
+export SDC_FILE         = $(PROJECT_ROOT)/flow/acp/func.sdc
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The slice's SRAM wrappers are elaborated too, though acp_slice is a black box here, so the
+# slice's SRAMs need their views to be known as cells.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = acp_slice
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/acp/synth_blackbox.tcl
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_HIERARCHICAL     = 0
+
+# no stock adder map or generic abc pass, as in the slice, for carry chains at 800 MHz
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+
+# floorplan, power grid and placement (own Tcl stages)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.88

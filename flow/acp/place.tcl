@@ -1,0 +1,131 @@
+source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+source $::env(PROJECT_ROOT)/flow/common/timing.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set build $::env(PROJECT_ROOT)/build/acp
+set reports $build/reports
+file mkdir $reports
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_liberty $build/views/acp_slice_slow.lib
+read_db $build/3_pdn.odb
+read_sdc $::env(PROJECT_ROOT)/flow/acp/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The flow leaves scan enable and test mode free, because the repair tools skip a net held by
+# case analysis and these two reach every scan flop and clock gate. Sign-off holds them per mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# global placement
+# Left to itself the placer spread cells over the slices, whose area it counts as partly free,
+# and legalization then dragged them back up to 180 um. Every cell of the spine, the SRAMs and
+# taps included, is fenced into the spine for this step. Timing- and routability-driven runs
+# diverged (GPL-0305) with no snapshot to return to, so the placement is by wirelength.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set spine [odb::dbRegion_create $block spine]
+odb::dbBox_create $spine [ord::microns_to_dbu 150] [$core yMin] [ord::microns_to_dbu 200] [$core yMax]
+set members [odb::dbGroup_create $spine spine]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "acp_slice"} {
+    $members addInst $inst
+  }
+}
+global_placement -density $::env(PLACE_DENSITY)
+
+# The fence goes again, because the legalizer could not seat a fenced flop in the full spine
+# (DPL-0017) and only the spine has rows anyway.
+odb::dbGroup_destroy $members
+odb::dbRegion_destroy $spine
+
+# scan chains
+# Chains 16 to 18 take the clk flops and chain 19 the pclk ones, each stitched in a serpentine
+# over 10 um bands. No chain may end on a synchronizer's first stage, whose output would then
+# reach a port, so such a flop trades places with the one before it.
+proc stitch_clock_chains {clock chains} {
+  set block [ord::get_db_block]
+  set band [ord::microns_to_dbu 10.0]
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+  set flops [lmap flop $flops {lindex $flop 2}]
+
+  set total [llength $flops]
+  set count [llength $chains]
+  for {set i 0} {$i < $count} {incr i} {
+    set chain [lindex $chains $i]
+    set members [lrange $flops [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+    if {[string match *stage1_q* [[lindex $members end] getName]]} {
+      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    }
+
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} { $si disconnect }
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # the RTL ties the top's scan outputs low; the tie cell goes
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$out getNet]
+    set drivers [$tied getITerms]
+    if {[llength $drivers] != 1} {
+      error "scan_out\[$chain\] has [llength $drivers] cell pins on its net"
+    }
+    $out disconnect
+    odb::dbInst_destroy [[lindex $drivers 0] getInst]
+    odb::dbNet_destroy $tied
+    $out connect $previous
+    puts "scan chain $chain on $clock: [llength $members] flops"
+  }
+}
+
+stitch_clock_chains clk {16 17 18}
+stitch_clock_chains pclk {19}
+
+# port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+# In the full spine a few flops find no free site within the legalizer's default reach.
+detailed_placement -max_displacement {100 50}
+
+# setup repair on legal places
+# The bus ports sit across a slice from their logic, on M6 wires that no buffer can break, so
+# their buffers are sized here rather than after the tree. Legalizing first matters, because
+# cells in the full spine move far from where global placement left them.
+estimate_parasitics -placement
+repair_timing -setup
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+
+# timing at SS, ideal clocks
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+  -format full_clock_expanded > $reports/4_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+report_paths_by_module $reports/4_place_modules.rpt 5000
+
+write_db $build/4_place.odb

@@ -1,0 +1,53 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set views $::env(PROJECT_ROOT)/build/acp/views
+set role $::env(VIEW_ROLE)
+file mkdir $views
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(SLICE_PLACED)
+
+# abstract
+# The partition keeps its own routing out of three M6 bands by obstructions. Seen from the top
+# it is the other way round: the bands are open and the rest of M6 is the slice's, so the
+# obstructions are turned over before the abstract is written.
+if {$role eq "slow"} {
+  set block [ord::get_db_block]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set die [$block getDieArea]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m6} continue
+    lappend bands [list [$box yMin] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+  if {[llength $bands] != 3} {
+    error "expected three M6 bands in the slice, found [llength $bands]"
+  }
+  set floor [$die yMin]
+  foreach band [lsort -integer -index 0 $bands] {
+    odb::dbObstruction_create $block $m6 [$die xMin] $floor [$die xMax] [lindex $band 0]
+    set floor [lindex $band 1]
+  }
+  odb::dbObstruction_create $block $m6 [$die xMin] $floor [$die xMax] [$die yMax]
+  write_abstract_lef $views/acp_slice.lef
+}
+
+# timing model
+# Drivers, derates and uncertainty are left out: the top applies its own to the model's arcs,
+# and a driving cell on the clock port would be counted into every arc. Case analysis and the
+# false paths on the scan pins go too, so that the model keeps the arcs of the shift mode.
+set sdc [open $::env(PROJECT_ROOT)/flow/acp_slice/func.sdc]
+set text [read $sdc]
+close $sdc
+regsub -all -line {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty|set_case_analysis|set_false_path)\M.*$} $text {} text
+set sdc [open $views/acp_slice_$role.sdc w]
+puts $sdc $text
+close $sdc
+read_sdc $views/acp_slice_$role.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name acp_slice_$role -cell_name acp_slice $views/acp_slice_$role.lib

@@ -1,0 +1,5 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+slice_stub_place,2026-12-22,1be7b90,acp_slice,place,159.5,0.0,12.2,,,3127
+slice_place_1,2026-12-22,97d8817,acp_slice,place,176.4,0.0,12.4,3323,,4292
+slice_place_2,2026-12-22,97d8817,acp_slice,place,191.0,0.0,12.3,21,,4299
+slice_place_3,2026-12-22,97d8817,acp_slice,place,135.5,0.0,12.2,0,,4296
