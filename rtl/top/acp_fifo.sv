@@ -8,6 +8,7 @@ module acp_fifo #(
   input  logic                  test_mode,
 
   input  logic                  push,
+  input  logic                  write,
   input  logic [WIDTH-1:0]      push_data,
 
   input  logic                  pop,
@@ -50,13 +51,15 @@ module acp_fifo #(
   end
 
   // storage, one clock gate per entry
+  // An entry may be written without a push, while it is free, so that its clock gate need not
+  // wait for the pop.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     acp_gated_register #(
       .WIDTH(WIDTH)
     ) u_entry (
       .clk      (clk),
       .test_mode(test_mode),
-      .enable   (push && write_pointer_q == POINTER_BITS'(e)),
+      .enable   (write && write_pointer_q == POINTER_BITS'(e)),
       .d        (push_data),
       .q        (entries[e])
     );

@@ -25,6 +25,8 @@ module acp_output_buffer #(
   logic queue_push;
   logic queue_pop;
   logic head_free;
+  logic head_load;
+  logic [WIDTH-1:0] head_q;
   logic valid_q;
 
   // the port word sits in its own register, and the queue behind it refills it
@@ -41,21 +43,22 @@ module acp_output_buffer #(
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .push     (queue_push),
+    .write    (push),
     .push_data(push_data),
     .pop      (queue_pop),
     .head     (queue_head),
     .count    (queue_count)
   );
 
-  acp_gated_register #(
-    .WIDTH(WIDTH)
-  ) u_head (
-    .clk      (clk),
-    .test_mode(test_mode),
-    .enable   (head_free && (queue_ready || push)),
-    .d        (queue_ready ? queue_head : push_data),
-    .q        (head)
-  );
+  // The port word takes a plain enable, not a clock gate: its load follows the consumer's ready,
+  // which arrives too late for a gate's enable.
+  assign head_load = head_free && (queue_ready || push);
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_q <= queue_ready ? queue_head : push_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,6 +69,7 @@ module acp_output_buffer #(
   end
 
   assign valid = valid_q;
+  assign head = head_q;
   assign count = COUNT_BITS'(queue_count) + COUNT_BITS'(valid_q);
 
 endmodule

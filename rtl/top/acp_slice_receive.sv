@@ -50,6 +50,7 @@ module acp_slice_receive #(
       .rst_n    (rst_n),
       .test_mode(test_mode),
       .push     (input_valid_q[k]),
+      .write    (input_valid_q[k]),
       .push_data(input_data_q[k]),
       .pop      (receive_pop[k]),
       .head     (receive_head[k]),
