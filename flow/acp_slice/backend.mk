@@ -13,6 +13,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+
+# BUFx12 in place of the builder's BUFx24, so that no pair of clock buffers makes a hot spot in
+# the static drop
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 0
 
 # Extraction after routing gave slews up to 25% above the flow's estimates on long nets, so

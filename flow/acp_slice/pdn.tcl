@@ -18,13 +18,55 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M7 straps are the slice's supply pins; the top lands its M8 on them.
+# M7 straps are the slice's supply pins; the top lands its M8 on them. The
+# drop sits where a row is far from an M5 strap or from M6, so M5 pairs stand
+# 1.8 um apart and M6 pairs hug each reserved band.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0 \
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+
+# M6 pairs between the bands
+# Each gap between two reserved M6 bands (or a band and the core edge) gets
+# pairs no more than 5.4 um apart, the outer two next to the bands.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pair [expr {2 * $m6_width + $m6_spacing}]
+set m6_pitch 5.4
+set band_clearance 0.2
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6"} continue
+  lappend bands [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+if {[llength $bands] != 3} {
+  error "expected three reserved M6 bands, found [llength $bands]"
+}
+set low $core_bottom
+set gaps {}
+foreach band [lsort -real -index 0 $bands] {
+  lappend gaps [list $low [expr {[lindex $band 0] - $band_clearance}]]
+  set low [expr {[lindex $band 1] + $band_clearance}]
+}
+lappend gaps [list $low $core_top]
+foreach gap $gaps {
+  lassign $gap bottom top
+  set span [expr {$top - $bottom - $m6_pair}]
+  set count [expr {int(ceil($span / $m6_pitch)) + 1}]
+  set step [expr {$span / ($count - 1)}]
+  for {set i 0} {$i < $count} {incr i} {
+    set y [expr {0.004 * round(($bottom + $i * $step) / 0.004)}]
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch 200 \
+      -offset [expr {$y - $core_bottom}] -number_of_straps 1
+  }
+}
+
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
