@@ -72,6 +72,11 @@ $(SLICE)/hash/place: $(SLICE)/3_pdn.odb FORCE
 $(SLICE)/4_place.odb: $(SLICE)/hash/place | $(SLICE)/3_pdn.odb
 	$(call SLICE_STAGE,place,4_place)
 
+# sign-off's supply feed points of the slice, where the top's M8 crosses its M7 pins
+.PHONY: slice-feed-points
+slice-feed-points: $(SLICE)/3_pdn.odb
+	SLICE_PDN=$< FEED_POINTS=signoff/acp_slice.feed.toml openroad -exit -no_splash flow/acp_slice/feed_points.tcl
+
 .PHONY: slice-floorplan slice-pdn slice-place
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn: $(SLICE)/3_pdn.odb

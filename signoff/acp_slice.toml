@@ -1,4 +1,4 @@
-include = "signoff/acp_slice.limits.toml"
+include = ["signoff/acp_slice.limits.toml", "signoff/acp_slice.feed.toml"]
 design = "designs/acp_slice.json"
 
 [files]
