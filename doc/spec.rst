@@ -360,8 +360,11 @@ the CQ's current producer index, and the index advances under the CQ's mask.
 The merge does not stall either. It admits a record only when the output buffer
 has room for it and for every record in the four stages. At the full rate four
 records are in the stages and one is in the port register when the next one is
-admitted, so the output buffer holds six entries, the port register and a
-five-entry queue. A host that holds ``cpl_ready`` low fills the output buffer
+admitted, so the output buffer holds six entries: two port registers and a
+four-entry queue. The port registers are presented in turn. A port register is
+refilled only while it is empty at the start of a cycle, so ``cpl_ready``
+steers no more than the front pointer and the full flags, and no clock gate
+waits for it. A host that holds ``cpl_ready`` low fills the output buffer
 and then the receive buffers, the slices then stop receiving credits, their
 FIFOs fill, and the issue rule stops the context pipelines.
 
