@@ -116,7 +116,7 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/acp/base
 TOP_BACKEND_INPUTS = flow/acp/backend.mk flow/acp/config.mk flow/acp/flow.sdc flow/acp/func.sdc
 
 $(TOP)/hash/cts: $(TOP)/4_place.odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/pre_cts.tcl flow/common/post_cts.tcl,$(SPINE_WIDTH))
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/acp/pre_cts.tcl flow/acp/post_cts.tcl,$(SPINE_WIDTH))
 
 $(TOP)/5_cts.odb: $(TOP)/hash/cts | $(TOP)/4_place.odb
 	mkdir -p $(TOP_RESULTS)

@@ -9,9 +9,11 @@ export ADDITIONAL_LEFS += $(TOP_BUILD)/views/acp_slice.lef
 
 # clock trees
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/acp/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/acp/post_cts.tcl
+# Most of the top's scan hops sit 10 to 20 ps above zero hold slack at FF; a 20 ps margin ran
+# the repair out of buffers, so the routed ECO takes what 10 ps leaves.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # routing, signals up to M7

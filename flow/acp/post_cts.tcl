@@ -1,0 +1,203 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the port at the root of a clock net, and whether a clock gate stands on the way
+proc clock_source {net} {
+  set gated 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      return [list [lindex [$net getBTerms] 0] $gated]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+}
+
+proc is_flop_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [string match *DFF* [$master getName]]
+    || [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [$master getName]]}]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# leaf nets of the free clk register tree, and the mean arrival of all clk registers
+set clock_port [$block findBTerm clk]
+set leaves {}
+set ::register_pins {}
+foreach net [$block getNets] {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[is_flop_clock $iterm]} { lappend flops $iterm }
+  }
+  if {![llength $flops]} continue
+  lassign [clock_source $net] port gated
+  if {$port ne $clock_port} continue
+  foreach iterm $flops {
+    lappend ::register_pins [get_pins [[$iterm getInst] getName]/CLK]
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$gated || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lappend leaves [list $net {*}[centre [[$driver getInst] getBBox]]]
+}
+puts [format "clk registers: %d, %d free leaf nets" [llength $::register_pins] [llength $leaves]]
+
+# SRAM clock pins
+# Each SRAM takes the leaf net whose buffer stands nearest its clock pin.
+foreach iterm $::macro_clock_pins {
+  if {[[[$iterm getInst] getMaster] getName] eq "acp_slice"} continue
+  lassign [centre [$iterm getBBox]] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# slice trunk
+# The slices' clock pins are fed by a trunk of their own: a driver at the clock port, one in the
+# spine's centre and one towards each pair of slices. A chain of small buffers at the port then
+# delays whichever of the two trees is early, until the slices' registers, behind the insertion
+# delay of the slice's timing model, meet the top's registers.
+set model [lsearch -inline -glob $::env(SLOW_LIB_FILES) *acp_slice_slow.lib]
+set file [open $model]
+set text [read $file]
+close $file
+if {![regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_min]
+    || ![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_max]} {
+  error "no clock tree path on the clk pin of $model"
+}
+set ::slice_insertion [expr {($slice_min + $slice_max) / 2.0}]
+puts [format "slice insertion %.1f ps (%.1f to %.1f)" $::slice_insertion $slice_min $slice_max]
+
+proc add_buffer {name master input x y {output ""}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set ::clock_net [[$block findBTerm clk] getNet]
+lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] ::port_x ::port_y
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set step [expr {2 * $dbu}]
+set ::port_y [expr {$::port_y - $step}]
+
+set trunk [add_buffer clk_trunk BUFx12_ASAP7_75t_L $::clock_net $::port_x $::port_y]
+set spine [add_buffer clk_trunk_centre BUFx12_ASAP7_75t_L [[$trunk findITerm Y] getNet] $centre_x $centre_y]
+set slices {}
+foreach iterm $::macro_clock_pins {
+  if {[[[$iterm getInst] getMaster] getName] eq "acp_slice"} { lappend slices $iterm }
+}
+set spine_half [expr {3 * $dbu}]
+foreach side {west east} {
+  set pins {}
+  set edge_x 0
+  foreach iterm $slices {
+    lassign [centre [$iterm getBBox]] x y
+    if {($side eq "west") != ($x < $centre_x)} continue
+    lappend pins $iterm
+    set edge_x $x
+  }
+  set x [expr {$side eq "west" ? $edge_x + $spine_half : $edge_x - $spine_half}]
+  set driver [add_buffer clk_trunk_$side BUFx12_ASAP7_75t_L [[$spine findITerm Y] getNet] $x $centre_y]
+  foreach iterm $pins {
+    $iterm connect [[$driver findITerm Y] getNet]
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set ::slice_pins {}
+foreach iterm $slices {
+  lappend ::slice_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+# the early tree's loads on the port net move behind the chain
+proc delay_tree {early chain} {
+  set link [odb::dbNet_create [ord::get_db_block] clk_delay${chain}_clk]
+  $link setSigType CLOCK
+  foreach iterm [$::clock_net getITerms] {
+    if {[$iterm isInputSignal] && ([[$iterm getInst] getName] eq "clk_trunk") == ($early eq "slices")} {
+      $iterm connect $link
+    }
+  }
+  return [add_buffer clk_delay$chain BUFx2_ASAP7_75t_L $::clock_net $::port_x $::port_y $link]
+}
+
+proc trunk_skew {} {
+  estimate_parasitics -placement
+  return [expr {[mean_arrival $::slice_pins] + $::slice_insertion - [mean_arrival $::register_pins]}]
+}
+
+# Each step tries the buffer sizes in turn and keeps the one that leaves the least skew.
+set skew [trunk_skew]
+set early [expr {$skew < 0 ? "slices" : "registers"}]
+set chain 0
+while {$chain < 8} {
+  puts [format "chain %d: slices' registers %+.1f ps from the top's" $chain $skew]
+  set delay [delay_tree $early $chain]
+  set best ""
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12} {
+    $delay swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    set trial [trunk_skew]
+    if {$best eq "" || abs($trial) < abs($best_skew)} {
+      set best $size
+      set best_skew $trial
+    }
+  }
+  if {abs($best_skew) >= abs($skew)} {
+    set link [[$delay findITerm Y] getNet]
+    foreach iterm [$link getITerms] {
+      if {$iterm ne [$delay findITerm Y]} { $iterm connect $::clock_net }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $link
+    break
+  }
+  $delay swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_L]
+  set skew [trunk_skew]
+  incr chain
+}
+puts [format "clock trunk: %d delay buffers ahead of the %s, slices' registers %+.1f ps from the top's" \
+  $chain $early $skew]
+
+source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl
