@@ -10,3 +10,4 @@ top_place_2,2026-12-22,f8ae2ec,acp,place,13.9,0.0,40.6,0,,6467
 slice_route_1,2026-12-22,7ae3d0d,acp_slice,final,40.3,0.0,-34.0,0,0,4612
 top_cts_1,2026-12-22,53b7de5,acp,cts (failed),0.0,,-145.3,,,
 top_cts_2,2026-12-22,1863490,acp,cts (failed),0.3,,-89.0,,,
+top_cts_3,2026-12-22,784b564,acp,cts,0.14,0.0,10.0,,,
