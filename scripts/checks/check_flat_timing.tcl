@@ -108,6 +108,32 @@ sta::redirect_file_append_begin $report
 sta::report_path_ends $ends
 sta::redirect_file_end
 
+# insertion delay of clk at every register of both levels, which neither level's sign-off sees
+set levels [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set name [get_full_name $pin]
+    set level top
+    foreach slice $slices {
+        if {[string match $slice/* $name]} { set level $slice }
+    }
+    set arrival [sta::time_sta_ui [get_property $pin arrival_${side}_rise]]
+    dict lappend levels $level $arrival
+    dict lappend levels all $arrival
+}
+if {![dict exists $levels all]} { fail "no register clocked by clk" }
+set lines {}
+foreach level [concat top $slices all] {
+    if {![dict exists $levels $level]} { fail "no register of clk in $level" }
+    set values [lsort -real [dict get $levels $level]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend lines [format "insertion  clk %-8s %6d registers  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f ps" \
+        $level [llength $values] $mean [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+puts [join $lines \n]
+set output [open $report a]
+puts $output [join $lines \n]
+close $output
+
 set problems {}
 if {$worst < 0} { lappend problems "negative $check slack" }
 if {[llength $unannotated] || $partial} {

@@ -10,6 +10,8 @@ CHECK_PENDING ?= signoff/pending
 CHECK_SDC ?= flow/acp/func.sdc
 CHECK_REPORTS ?= build/checks/reports
 CHECK_THREADS ?= 4
+SLICE_SIGNOFF ?= build/signoff/acp_slice
+TOP_SIGNOFF ?= build/signoff/acp
 
 export FLOW_HOME ?= /opt/orfs/flow
 CHECK_PYTHON = openroad -python -exit -no_splash
@@ -17,10 +19,10 @@ CHECK_PYTHON = openroad -python -exit -no_splash
 # A status other than 1 is a crash or an abort, which prints no verdict of its own.
 check_run = $(1) || { status=$$?; [ $$status -eq 1 ] || echo "FAIL  $(2)  ended with status $$status"; exit 1; }
 
-.PHONY: own-checks check-slvt check-utilization check-channels check-flat-timing
+.PHONY: own-checks check-slvt check-utilization check-channels check-flat-timing check-ir-sum
 own-checks:
 	@status=0; \
-	for check in check-slvt check-utilization check-channels check-flat-timing; do \
+	for check in check-slvt check-utilization check-channels check-flat-timing check-ir-sum; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -33,6 +35,10 @@ check-utilization:
 
 check-channels:
 	@$(call check_run,$(CHECK_PYTHON) scripts/checks/check_channels.py $(SLICE_FINAL) $(TOP_FINAL),check-channels)
+
+# both levels' worst static drop a rail, from their sign-off runs, added and scaled to 1.25 times
+check-ir-sum:
+	@$(call check_run,python3 scripts/checks/check_ir_sum.py $(SLICE_SIGNOFF)/ir $(TOP_SIGNOFF)/ir,check-ir-sum)
 
 # setup at the slow corner and hold at the fast one, each in its own session
 flat_timing = CHECK_CORNER=$(1) CHECK_SDC=$(CHECK_SDC) CHECK_REPORT=$(CHECK_REPORTS)/flat_timing_$(1).rpt \

@@ -53,6 +53,13 @@ make_input channel $slice $out/channel.odb
 expect channel-wide 1 '^FAIL .*u_link_ram.u_ram plain and [0-9.]+ um wide' $python $checks/check_channels.py $out/channel.odb $top
 expect channel-placed 0 '^PASS ' $python $checks/check_channels.py $slice $top
 
+# IR sum, on solver reports written for the test
+cases_ir=tests/cases/ir_sum
+expect ir-sum-high 1 '^FAIL .*over 3.0% on VDD$' python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/top_high
+expect ir-sum-unparsed 1 "^FAIL .*0 lines 'Supply voltage'" python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/garbage
+expect ir-sum-missing 1 '^FAIL .*missing file' python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/none
+expect ir-sum-low 0 '^PASS .*VDD 2.[0-9]+%, VSS' python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/top
+
 # the make fragment, and a crash that must not pass
 echo garbage >$out/garbage.odb
 expect make-slvt 2 '^FAIL  check-slvt ' make --no-print-directory -f $checks/checks.mk check-slvt SLICE_FINAL=$out/slvt.odb TOP_FINAL=$top
