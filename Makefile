@@ -133,6 +133,8 @@ $(SLICE)/6_final.odb: $(SLICE)/hash/final | $(SLICE)/5_eco.odb
 	cp $(SLICE_ORFS_RESULTS)/6_final.odb $@
 	cp $(SLICE_ORFS_RESULTS)/6_final.gds $(SLICE_ORFS_RESULTS)/6_final.v $(SLICE_ORFS_RESULTS)/6_final.spef $(SLICE)/
 
+$(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb ;
+
 .PHONY: slice-cts slice-route slice-eco slice-final
 slice-cts: $(SLICE)/5_cts.odb
 slice-route: $(SLICE)/5_route.odb
@@ -192,3 +194,14 @@ batch-sweep:
 	    build/sweep_$$value/1_synth.v & \
 	done; wait
 	grep -H "Number of cells\|Chip area" build/sweep_*/1_synth.stat
+
+# every level from a clean checkout to GDS, then each level's sign-off, the own checks and the
+# gate-level simulations, all of them run whatever the others give
+.PHONY: signoff
+signoff: top-final
+	@status=0; \
+	signoff run signoff/acp_slice.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/acp.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory gate-sims || status=1; \
+	exit $$status

@@ -794,10 +794,18 @@ spine's tree. Each slice builds a separate tree, and the top's trunk is
 balanced against the insertion delay given by the slice's timing model, so that
 spine and slice registers see the same mean arrival.
 
+The slices' branch has a buffer at the clock port, one in the spine's centre
+and one towards each pair of slices. Whichever side is early, the slices'
+branch or the spine's tree, gets small buffers at the port, each sized by
+trial, until the slices' registers (pin arrival plus the model's mean insertion
+delay) come within one buffer's delay of the mean arrival of the spine's
+``clk`` registers.
+
 SRAM clock pins hang on the register tree. The tree builder would otherwise put
 them on a separate macro tree and clock them well ahead of the flops, which
-costs hold buffers at the SRAM inputs. Clock buffers around the context banks
-are spread out, since that region has the densest power.
+costs hold buffers at the SRAM inputs. The slice's tree is built of BUFx12
+rather than the builder's BUFx24, so that two clock buffers side by side do not
+make a hot spot in the static drop.
 
 Clock gates are ``acp_clock_gate`` instances (ICG cells) with their test enable
 on ``test_mode``. The top has 316 on ``clk``, 256 of them on the
@@ -825,6 +833,12 @@ Power plan
    M9                                         straps over the whole die, fed by
                                               the bumps
    ======  =================================  =================================
+
+In the slice, M5 pairs stand 1.8 um apart, M6 pairs at most 5.4 um apart with
+the outer pairs of each gap next to a reserved band, and M7 pairs 5.4 um apart.
+The first routed slice had M5 pairs every 5.4 um and M7 pairs every 10.8 um,
+which left 21.6 um between VDD M6 straps across each band, and it dropped 1.75%
+(runs/slice_route_1.rst and slice_route_2.rst).
 
 Each bump is a 16 um square pad and feeds the M9 straps that lie under it. The
 M8 straps repeat with a period that divides 100 um, the slice height, so they

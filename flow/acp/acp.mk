@@ -46,6 +46,7 @@ early-top: $(TOP_EARLY) $(TOP)/views/acp_slice.lef
 # views of the slice: an abstract, and a timing model a corner, each in its own session
 # They come from the final slice, or from the placed one where CI stops there.
 SLICE_VIEW_DB ?= $(SLICE)/6_final.odb
+SLICE_VIEW_GDS = $(SLICE_VIEW_DB:.odb=.gds)
 SLICE_VIEWS = PROJECT_ROOT=$(CURDIR) SLICE_PLACED=$(CURDIR)/$(SLICE_VIEW_DB) VIEW_ROLE=$(2) \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/acp_slice/config.mk \
@@ -111,6 +112,7 @@ TOP_BACKEND = PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(CURDIR)/$(TOP) SPINE_WIDTH=$(SP
 	WORK_HOME=$(CURDIR)/$(TOP)/orfs \
 	TOP_RTL="$(abspath $(TOP_RTL))" \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	ADDITIONAL_GDS=$(CURDIR)/$(SLICE_VIEW_GDS) \
 	NUM_CORES=$(TOP_THREADS)
 TOP_RESULTS = $(TOP)/orfs/results/asap7/acp/base
 TOP_BACKEND_INPUTS = flow/acp/backend.mk flow/acp/config.mk flow/acp/flow.sdc flow/acp/func.sdc
@@ -134,8 +136,8 @@ $(TOP)/5_route.odb: $(TOP)/hash/route | $(TOP)/5_cts.odb
 	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP)/hash/final: $(TOP)/5_route.odb $(SLICE)/6_final.gds FORCE
-	$(call content_hash,$< $(SLICE)/6_final.gds $(TOP_BACKEND_INPUTS),$(SPINE_WIDTH))
+$(TOP)/hash/final: $(TOP)/5_route.odb $(SLICE_VIEW_GDS) FORCE
+	$(call content_hash,$< $(SLICE_VIEW_GDS) $(TOP_BACKEND_INPUTS),$(SPINE_WIDTH))
 
 $(TOP)/6_final.odb: $(TOP)/hash/final | $(TOP)/5_route.odb
 	$(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -76,8 +76,7 @@ proc touch_nets {inst} {
     dict set ::touched [$net getName] $net
   }
 }
-proc touch_around {inst} {
-  lassign [$inst getLocation] x y
+proc touch_near {x y} {
   set bx [expr {$x / $::bin}]
   set by [expr {$y / $::bin}]
   foreach dx {-1 0 1} {
@@ -91,8 +90,28 @@ proc touch_around {inst} {
   }
 }
 foreach inst $edited {
-  touch_around $inst
+  touch_near {*}[$inst getLocation]
 }
+
+# Markers left by the routing stage are routed again with the nets of every cell near them.
+set markers 0
+set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[regexp {srcs:(.*)$} $line -> sources]} {
+    foreach source [regexp -all -inline {net:(\S+)} $sources] {
+      if {[string match net:* $source]} continue
+      set net [$block findNet $source]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set ::touched $source $net
+      }
+    }
+  } elseif {[regexp {bbox = \(\s*([0-9.]+),\s*([0-9.]+)\)} $line -> x y]} {
+    incr markers
+    touch_near [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
+}
+close $drc
+puts "eco: $markers routing markers from the routing stage"
 proc unroute {nets} {
   foreach net $nets {
     set wire [$net getWire]

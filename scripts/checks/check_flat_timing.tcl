@@ -116,7 +116,7 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     foreach slice $slices {
         if {[string match $slice/* $name]} { set level $slice }
     }
-    set arrival [sta::time_sta_ui [get_property $pin arrival_${side}_rise]]
+    set arrival [get_property $pin arrival_${side}_rise]
     dict lappend levels $level $arrival
     dict lappend levels all $arrival
 }
