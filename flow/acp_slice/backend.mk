@@ -25,5 +25,8 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
 # routing
+# The router's stubborn-tile passes stalled at 13 markers near the pin edge, about 15 minutes a
+# pass; the ECO stage routes again around what 20 passes leave.
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS     = 1

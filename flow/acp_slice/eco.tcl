@@ -123,7 +123,7 @@ proc unroute {nets} {
 unroute [dict values $::touched]
 puts "eco: [llength $edited] cells edited, [dict size $::touched] nets to route again"
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
