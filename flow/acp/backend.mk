@@ -21,7 +21,11 @@ export SETUP_SLACK_MARGIN     = 0
 # slice's M7 supply straps, whose M6 tracks the slice's abstract leaves open. Detailed routing,
 # which reads the shapes themselves, decides.
 export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-export SKIP_INCREMENTAL_REPAIR = 0
+# With that overflow, the incremental routes after repair at global route ran for over 40
+# minutes without an end, so the top keeps the repair made after its clock tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_REPORT_METRICS     = 1
 export GDS_ALLOW_EMPTY         = fakeram.*
-export ADDITIONAL_GDS          = $(PROJECT_ROOT)/build/acp_slice/6_final.gds
+# the slice's GDS, given by flow/acp/acp.mk to match the slice's views
+export ADDITIONAL_GDS         ?= $(PROJECT_ROOT)/build/acp_slice/6_final.gds
