@@ -200,4 +200,8 @@ resolutions are part of Waterbuck-ACP interface.
      - The slice's virus run is fed only where M8 joins M7 and exports the
        current at each of those places. The top run applies it at the same
        places, mirrored for the MY slices.
-     - IR runs at both levels (planned)
+     - The slice's sign-off IR is fed at those places
+       (signoff/acp_slice.feed.toml). The top's sign-off IR spreads each
+       slice's power over its pins, and no top run applies the per-place
+       currents yet (open in signoff/pending). ``make check-ir-sum`` adds the
+       two levels' worst drops.
