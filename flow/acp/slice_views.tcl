@@ -33,6 +33,38 @@ if {$role eq "slow"} {
   }
   odb::dbObstruction_create $block $m6 [$die xMin] $floor [$die xMax] [$die yMax]
   write_abstract_lef $views/acp_slice.lef
+
+  # The abstract also covers each VDD and VSS pair of M7 pins with one M7 obstruction. The global
+  # router then counts no M6 track under it, and the top's buses in the bands overflowed at
+  # every pair (1,236 overflow for the event bus alone, none without them). The pins
+  # themselves stay, and the gap between them is open M7 in the slice, so the M7 obstructions
+  # are dropped.
+  set file [open $views/acp_slice.lef]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set in_obstruction 0
+  set layer ""
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$layer eq "M7"} continue
+    }
+    if {$in_obstruction && $layer eq "M7" && [regexp {^\s*RECT\s} $line]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {!$dropped} {
+    error "no M7 obstruction found in the abstract"
+  }
+  set file [open $views/acp_slice.lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  puts "abstract: $dropped M7 obstructions dropped"
 }
 
 # timing model
