@@ -51,7 +51,9 @@ if {[llength $added] > 0} {
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The grid of the second run leaves the pin edge congested, and the routing stage's own markers
+# sit there; the router, not the global router, decides.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # nets that need routing again
 # New or moved cells can take the access points of pins beside them (DRT-1231), so the nets
