@@ -17,13 +17,8 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # routing, signals up to M7
-# The global router leaves overflow in the M6 bands over the slices, in the gcells under each
-# slice's M7 supply straps, whose M6 tracks the slice's abstract leaves open. Detailed routing,
-# which reads the shapes themselves, decides.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# With that overflow, the incremental routes after repair at global route ran for over 40
-# minutes without an end, so the top keeps the repair made after its clock tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
+# as in the slice, routing ends after 20 passes
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_REPORT_METRICS     = 1
 export GDS_ALLOW_EMPTY         = fakeram.*
