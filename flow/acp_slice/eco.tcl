@@ -25,7 +25,7 @@ report_check_types -max_slew -violators > $reports/eco_before_electrical.rpt
 set before [cell_places]
 
 # The routed slice is edited in place: fill goes, new cells are legalized beside their
-# neighbours, and only nets near an edit lose their wires. Repairs read the extracted
+# neighbours, and the signal nets are routed again. Repairs read the extracted
 # parasitics.
 remove_fillers
 global_route -start_incremental
@@ -55,65 +55,6 @@ check_placement -verbose
 # sit there; the router, not the global router, decides.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# nets that need routing again
-# New or moved cells can take the access points of pins beside them (DRT-1231), so the nets
-# of cells within 2 um of an edit are routed again as well.
-set block [ord::get_db_block]
-set ::bin [ord::microns_to_dbu 2.0]
-set ::bins [dict create]
-set edited {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict lappend ::bins "[expr {$x / $::bin}],[expr {$y / $::bin}]" $inst
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
-    lappend edited $inst
-  }
-}
-set ::touched [dict create]
-proc touch_nets {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set ::touched [$net getName] $net
-  }
-}
-proc touch_near {x y} {
-  set bx [expr {$x / $::bin}]
-  set by [expr {$y / $::bin}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-      if {![dict exists $::bins $key]} continue
-      foreach neighbour [dict get $::bins $key] {
-        touch_nets $neighbour
-      }
-    }
-  }
-}
-foreach inst $edited {
-  touch_near {*}[$inst getLocation]
-}
-
-# Markers left by the routing stage are routed again with the nets of every cell near them.
-set markers 0
-set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-foreach line [split [read $drc] \n] {
-  if {[regexp {srcs:(.*)$} $line -> sources]} {
-    foreach source [regexp -all -inline {net:(\S+)} $sources] {
-      if {[string match net:* $source]} continue
-      set net [$block findNet $source]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set ::touched $source $net
-      }
-    }
-  } elseif {[regexp {bbox = \(\s*([0-9.]+),\s*([0-9.]+)\)} $line -> x y]} {
-    incr markers
-    touch_near [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  }
-}
-close $drc
-puts "eco: $markers routing markers from the routing stage"
 proc unroute {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -122,8 +63,17 @@ proc unroute {nets} {
     }
   }
 }
-unroute [dict values $::touched]
-puts "eco: [llength $edited] cells edited, [dict size $::touched] nets to route again"
+# nets that need routing again
+# Rerouting only the nets near edits and markers crashed the router on run 2 (a broken
+# connectivity check on a net beside them, then a segmentation fault), so every signal net
+# loses its wires and the router starts again from the global routes.
+set block [ord::get_db_block]
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { lappend signal_nets $net }
+}
+unroute $signal_nets
+puts "eco: all [llength $signal_nets] signal nets routed again"
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
