@@ -128,10 +128,10 @@ $(TOP)/5_cts.odb: $(TOP)/hash/cts | $(TOP)/4_place.odb
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 $(TOP)/hash/route: $(TOP)/5_cts.odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS),$(SPINE_WIDTH))
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/acp/global_route.tcl,$(SPINE_WIDTH))
 
 $(TOP)/5_route.odb: $(TOP)/hash/route | $(TOP)/5_cts.odb
-	$(TOP_BACKEND) do-5_1_grt
+	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/acp/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP)/5_grt.odb
 	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@

@@ -1,0 +1,39 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+# The stock stage's routes after each repair do not take -allow_congestion, and a single
+# overflowed gcell left by the first route stopped it (GRT-0116). The same steps run here, each
+# route allowing what is left; detailed routing decides.
+proc route_again {report} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$report
+}
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set_dont_use $::env(DONT_USE_CELLS)
+
+# repairs on global-route parasitics
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+route_again congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+route_again congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
