@@ -8,6 +8,7 @@ stage = "6_final"
 [files]
 synth = "build/acp/1_synth.v"
 odb = "build/acp/$stage.odb"
+gds = "build/acp/6_final.gds"
 
 [[mode]]
 name = "func"

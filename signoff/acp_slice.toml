@@ -1,10 +1,14 @@
 include = ["signoff/acp_slice.limits.toml", "signoff/acp_slice.feed.toml"]
 design = "designs/acp_slice.json"
 
+# -D layout=FOLDER judges a routed slice kept elsewhere
+[vars]
+layout = "build/acp_slice"
+
 [files]
 synth = "build/acp_slice/1_synth.v"
-odb = "build/acp_slice/6_final.odb"
-gds = "build/acp_slice/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,7 +6,11 @@ four events to a 128-bit context per queue pair, and merges completion records a
 each. The top (`acp`) holds the event steering, the two merges with the queue-pair-to-CQ map and CQ context, the APB
 registers and the memory BIST of all 19 SRAMs. It is built in ASAP7 at 800 MHz.
 
-The design is not signed off. The slice is routed to GDS; the top is placed and has no clock tree or routing yet.
+The design is not signed off. The slice is routed to GDS twice: the first run passed DRC and LVS but missed static
+IR drop by four times; the second run, on a grid made for IR, meets the IR share (0.31%) and misses setup by 14 ps on
+one path and routing at the pin edge. The top has its clock tree; its first global route overflowed in the buses'
+bands over the slices because of the slice's abstract, which is now fixed, and the top has no routing or GDS yet.
+The RTL is frozen (runs/rtl_freeze.rst).
 
 ![placed top: four slices (green) around a 150 um spine](runs/top_place_2.png)
 
@@ -14,19 +18,21 @@ The design is not signed off. The slice is routed to GDS; the top is placed and 
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| events per 1,000 cycles | at least 990 | 1000 | bench, `signoff run signoff/acp.toml --only design,bench` (53b7de5) |
+| events per 1,000 cycles | at least 990 | 1000 | bench, `signoff run signoff/acp.toml --only design,bench` (7d087ae) |
 | batch selection to context write | at most 7 cycles | 6, held by an assertion in every bench run | same |
-| slice setup at placement, SS | no worse than -62 ps | +208 ps | runs/slice_place_4.rst (f07fe6f) |
-| top setup at placement, SS | no worse than -62 ps | +13.9 ps, +7.8 ps after a trial route | runs/top_place_2.rst (f8ae2ec) |
-| slice setup and hold after routing, every mode and corner | met | setup +40 ps; hold -34 ps in shift on three scan inputs | runs/slice_route_1.rst (7ae3d0d) |
-| slice static IR drop at virus power | 0.4% | 1.75% VDD, 1.40% VSS (open) | runs/slice_route_1.rst |
-| slice utilization, routed | 53% | 62.8% (open) | runs/slice_route_1.rst |
-| SLVT share of cells | at most 25% | 10.8% in the slice, 7.9% in the placed top | `make check-slvt` |
-| plain channels | at most 12 um | 2.16 um in the slice, 1.1 um in the placed top | `make check-channels` |
-| slice DRC and LVS | clean | 0 violations, LVS passed | runs/slice_route_1.rst |
-| mutants caught | as the locked limits set | top 27 of 30, control 20 of 20; slice 29 of 30 | `signoff run --only mutants` (53b7de5) |
-| line and branch coverage | 90% | 99.3% and 98.3% | same |
-| top clock tree, routing, GDS, IR, flat timing | see doc/spec.rst | not reached: hold repair after the tree ran out of buffers | runs/top_cts_1.rst, runs/top_cts_2.rst |
+| slice setup at placement, SS | no worse than -62 ps | +176 ps (second grid) | runs/slice_route_2.rst (652f052) |
+| top setup at placement, SS | no worse than -62 ps | -13.6 ps | runs/top_cts_3.rst (784b564) |
+| top setup and hold after the clock tree | met | +0.14 ps, hold +10.0 ps (flow estimate, SS and FF) | runs/top_cts_3.rst (784b564) |
+| slice setup and hold after routing, every mode and corner | met | setup -14 ps at SS on one endpoint (open), hold +7.7 ps | runs/slice_route_2.rst (b5d61d5, no ECO) |
+| slice static IR drop at virus power | 0.4% | 0.31% VDD, 0.28% VSS at 28.2 mW, fed where the top's M8 crosses M7 | runs/slice_route_2.rst |
+| slice utilization, routed | 53% | 62.6% (open); 200 x 100 um would read 47.0% | runs/rtl_freeze.rst |
+| SLVT share of cells | at most 25% | 12.9% in the placed slice, 7.3% in the placed top | `scripts/checks/test_checks.sh` |
+| plain channels | at most 12 um | 2.16 um in the slice | same |
+| slice DRC and LVS | clean | run 1: 0 and passed; run 2: 5 DRC markers and 6 shorts at the pin edge (open) | runs/slice_route_1.rst, runs/slice_route_2.rst |
+| mutants caught | as the locked limits set | top 27 of 30 (90%), control 100%; slice 29 of 30 (53b7de5) | `signoff run --only mutants` (7d087ae) |
+| line and branch coverage | 90% | 99.3% and 98.4% | `signoff run --only coverage` (7d087ae) |
+| slice pins over the slew limit | none over 320 ps | 14, worst 374 ps (open) | runs/slice_route_2.rst |
+| top routing, GDS, sign-off, IR sum, flat timing | see doc/spec.rst | not reached | runs/top_route_1.rst |
 
 Open items stand in signoff/pending with their figures. Mutants that no test at the ports can catch are listed in
 doc/verification.rst.
@@ -42,8 +48,11 @@ also needs OpenROAD-flow-scripts (in /opt/orfs), OpenROAD, OpenSTA, Yosys, Veril
 - `bash .ci/run` is the test command that CI runs. It checks the lock, design, bench, mutants and coverage of both
   levels, runs the model tests, takes the slice through global placement and checks its floorplan, and runs the early
   sign-off checks of both levels.
-- `make slice-final` builds the slice to GDS, `make top-place` places the top, `make model` runs the Murphi models,
-  and `make own-checks` and `make gate-sims` run the project's own layout checks and gate-level simulations.
+- `make slice-final` builds the slice to GDS, `make top-route` routes the top and `make top-final` makes its GDS,
+  `make model` runs the Murphi models, and `make own-checks` and `make gate-sims` run the project's own layout
+  checks (SLVT share, utilization, channels, flat timing with the insertion delay of both levels, the summed IR drop)
+  and gate-level simulations. `make signoff` builds every level from a clean checkout and runs all of these with
+  each level's `signoff run`. `make slice-feed-points` writes the slice's IR feed points for sign-off.
 
 Documents are in doc/: the specification, the interface, the design review, the models, verification and integration
 notes. Run records are in runs/, with one table of all runs in runs/runs.csv.
