@@ -54,3 +54,17 @@ now drops the M7 obstructions from the abstract it writes.
 The trial route of ``top_place_2``, which had no overflow, used the abstract
 of the placed slice. Why that abstract did not block the bands was not
 checked.
+
+With the new abstract (commit d103489, ``make top-route`` on the same views
+and placement) the global route ended with one overflowed gcell::
+
+    Total          7577168       1474853           19.46%             0 /  1 /  1
+    worst slack max -223.36
+    worst slack min -77.80
+
+That run had no repair at global route, and its estimate missed setup by
+223 ps and hold by 78 ps, so its detailed routing was stopped in its first
+pass. The stock repairs at global route came back in an own stage
+(``flow/acp/global_route.tcl``, commit a3d62f4) in which every route allows
+what is left, since the stock stage stopped on that single gcell. That run was
+in global routing when this record was written and has no result.
