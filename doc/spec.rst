@@ -840,6 +840,19 @@ The first routed slice had M5 pairs every 5.4 um and M7 pairs every 10.8 um,
 which left 21.6 um between VDD M6 straps across each band, and it dropped 1.75%
 (runs/slice_route_1.rst and slice_route_2.rst).
 
+The M5 pairs stop 2 um short of the core's east edge, where all signal pins of
+the slice stand on M4. In the second routed slice a pair stood 1.1 um from the
+pins, and its via stacks down to every M2 rail closed the tracks by which the
+event bus leaves the pins: the router's last markers, and the DRC and LVS
+faults, all lay there (runs/slice_route_2.rst).
+
+The slice's abstract, as the top sees it, closes M1 to M5 with one obstruction
+each, from the west edge to 1 um short of the signal pins. The obstructions
+that follow the slice's own wires are kept only in the strip along the pins,
+so that the top's router uses no gap between the slice's wires, which would
+move whenever the slice is routed again. M6 is open only in the three bands,
+and M7 only between the slice's supply pins.
+
 Each bump is a 16 um square pad and feeds the M9 straps that lie under it. The
 M8 straps repeat with a period that divides 100 um, the slice height, so they
 cross the slices' M7 straps at the same local places in all four slices.

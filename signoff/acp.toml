@@ -1,14 +1,18 @@
 include = "signoff/acp.limits.toml"
 design = "designs/acp.json"
 
-# -D stage=4_place judges the placed database while the flow ends there
+# -D stage=4_place judges the placed database while the flow ends there; -D layout=FOLDER judges
+# a top kept elsewhere, and -D slice=FOLDER with -D slice_signoff=FOLDER the slice that it holds
 [vars]
 stage = "6_final"
+layout = "build/acp"
+slice = "build/acp_slice"
+slice_signoff = "build/signoff/acp_slice"
 
 [files]
-synth = "build/acp/1_synth.v"
-odb = "build/acp/$stage.odb"
-gds = "build/acp/6_final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/$stage.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,11 +35,14 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
-# views of the placed partition, written by flow/acp/slice_views.tcl
+# views of the routed partition, written by flow/acp/slice_views.tcl, its GDS, and its own
+# sign-off run's report
 [[macro]]
 name = "acp_slice"
-lef = "build/acp/views/acp_slice.lef"
-lib = { slow = "build/acp/views/acp_slice_slow.lib", typical = "build/acp/views/acp_slice_typical.lib", fast = "build/acp/views/acp_slice_fast.lib" }
+lef = "$layout/views/acp_slice.lef"
+lib = { slow = "$layout/views/acp_slice_slow.lib", typical = "$layout/views/acp_slice_typical.lib", fast = "$layout/views/acp_slice_fast.lib" }
+gds = "$slice/6_final.gds"
+report = "$slice_signoff/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -32,6 +32,30 @@ if {$role eq "slow"} {
     set floor [lindex $band 1]
   }
   odb::dbObstruction_create $block $m6 [$die xMin] $floor [$die xMax] [$die yMax]
+
+  # M1 to M5 are the slice's alone. The abstract's own obstructions follow the slice's wires,
+  # merged, and leave gaps that the top's router could use; those gaps move whenever the slice
+  # is routed again. So each of these layers is closed from the west edge up to 1 um short of
+  # the signal pins, which all stand on the east edge; the strip along the pins keeps the
+  # abstract's own obstructions, so that the top reaches the pins from the east.
+  set pin_x [$die xMax]
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] < $pin_x} { set pin_x [$box xMin] }
+      }
+    }
+  }
+  set strip [expr {[$die xMax] - $pin_x}]
+  if {$strip > [$block micronsToDbu 1.0]} {
+    error "signal pins expected on the east edge only, one is [expr {$strip / double([$block getDbUnitsPerMicron])}] um inside it"
+  }
+  set closed_x [expr {$pin_x - [$block micronsToDbu 1.0]}]
+  foreach name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+      [$die xMin] [$die yMin] $closed_x [$die yMax]
+  }
   write_abstract_lef $views/acp_slice.lef
 
   # The abstract also covers each VDD and VSS pair of M7 pins with one M7 obstruction. The global

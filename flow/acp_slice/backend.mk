@@ -17,7 +17,8 @@ export HOLD_SLACK_MARGIN      = 20
 # BUFx12 in place of the builder's BUFx24, so that no pair of clock buffers makes a hot spot in
 # the static drop
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export SETUP_SLACK_MARGIN     = 0
+# Run 2 met setup in the flow and missed it by 14 ps at sign-off, on extracted nets.
+export SETUP_SLACK_MARGIN     = 20
 
 # Extraction after routing gave slews up to 25% above the flow's estimates on long nets, so
 # repair aims a fifth below the cells' limits.

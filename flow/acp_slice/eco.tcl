@@ -18,42 +18,102 @@ proc cell_places {} {
   return $places
 }
 
+# Pins over the slew limit, from report_check_types on the extracted nets, as {pin slew} pairs.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend found [list $pin $slew]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: unparsed slew report line: $line"
+    }
+  }
+  return $found
+}
+
 # before
-extracted_timing $::env(PROJECT_ROOT)/flow/acp_slice/shift.sdc
-report_worst_slack -min
-report_check_types -max_slew -violators > $reports/eco_before_electrical.rpt
 set before [cell_places]
 
 # The routed slice is edited in place: fill goes, new cells are legalized beside their
-# neighbours, and the signal nets are routed again. Repairs read the extracted
-# parasitics.
+# neighbours, and every signal net is routed again from a new global route. Repairs read the
+# extracted parasitics. An incremental global route is not used: after the hold repair it
+# stopped repair_design (RSZ-0074, a net whose route no longer reached its pins).
 remove_fillers
-global_route -start_incremental
+
+# The functional constraints first. read_sdc adds to what is loaded, so the shift mode's
+# constraints come second, for the hold repair alone.
+extracted_timing $::env(PROJECT_ROOT)/flow/acp_slice/flow.sdc
+# the stage's SDC for the stages after it, written before the shift constraints join
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators > $reports/eco_before_electrical.rpt
+set far_sinks [slew_violators]
 
 # Slews over the cells' limit were found on the extracted nets, where the flow's estimates
-# had seen none.
+# had seen none: on run 2, thirteen loads of one placement buffer lay 75 um from it, and one
+# flop drove a load 54 um away. repair_design works from its own estimates (EST-0027) and
+# found nothing there, so each such net gets a buffer for its far loads, halfway between the
+# driver and those loads.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set loads [dict create]
+foreach violator $far_sinks {
+  set pin [get_pins [lindex $violator 0]]
+  dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set count 0
+dict for {net pins} $loads {
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    set sx [expr {$sx + [lindex $location 0]}]
+    set sy [expr {$sy + [lindex $location 1]}]
+  }
+  set driver ""
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getLocation] }
+  }
+  if {$driver eq ""} { error "eco: no cell drives $net" }
+  set n [llength $pins]
+  set x [expr {($sx / $n + [lindex $driver 0]) / 2.0 / $dbu}]
+  set y [expr {($sy / $n + [lindex $driver 1]) / 2.0 / $dbu}]
+  incr count
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+  puts "eco: buffer eco_slew_$count for $n loads of $net at $x $y"
+}
 repair_design -slew_margin 20
+
+# Setup: run 2 missed by 14 ps on one path, an event-buffer read pointer to the link SRAM's
+# address, on the extracted nets.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 
 # Shift hold on the scan inputs: the flow's SDC takes scan_in as a false path, so these are
 # repaired here under the shift constraints.
+extracted_timing $::env(PROJECT_ROOT)/flow/acp_slice/shift.sdc
+report_worst_slack -min
 repair_timing -hold -hold_margin 10 -skip_pin_swap
 
 # New cells keep a site free on each side, so that the pins beside them keep an access point
 # for the router (DRT-1231 otherwise).
 set added {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added [$inst getName]
   }
 }
+puts "eco: [llength $added] cells added"
 if {[llength $added] > 0} {
   set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
 detailed_placement
 check_placement -verbose
-# The grid of the second run leaves the pin edge congested, and the routing stage's own markers
-# sit there; the router, not the global router, decides.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 proc unroute {nets} {
   foreach net $nets {
@@ -79,13 +139,9 @@ detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DE
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# after, in both modes
+# after: the shift constraints are still loaded, so the functional figures come from sign-off
 extracted_timing $::env(PROJECT_ROOT)/flow/acp_slice/shift.sdc
-report_worst_slack -min
-extracted_timing $::env(PROJECT_ROOT)/flow/acp_slice/flow.sdc
-report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators > $reports/eco_after_electrical.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc

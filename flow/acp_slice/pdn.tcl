@@ -24,13 +24,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+# The signal pins stand on M4 along the east edge. Run 2 put an M5 pair 1.1 um from them, and
+# its via stacks down to every M2 rail closed the M3 and M4 tracks that the pins leave by: the
+# router ended with 56 markers there. The pairs now stop 2 um short of the core's east edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set m5_offset 0.3
+set m5_pitch 1.8
+set m5_pair [expr {2 * 0.12 + 0.072}]
+set m5_east_limit [expr {$core_right - 2.0}]
+set m5_count [expr {int(floor(($m5_east_limit - $core_left - $m5_offset - $m5_pair) / $m5_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset \
+  -number_of_straps $m5_count
 
 # M6 pairs between the bands
 # Each gap between two reserved M6 bands (or a band and the core edge) gets
 # pairs no more than 5.4 um apart, the outer two next to the bands.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set m6_width 0.288
@@ -80,5 +91,20 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+set m5_east 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box xMax] > $m5_east} { set m5_east [$box xMax] }
+    }
+  }
+}
+set m5_east [expr {$m5_east / double($dbu)}]
+if {$m5_east > $m5_east_limit} {
+  error "an M5 strap reaches x = $m5_east um, past $m5_east_limit um"
+}
+puts "pdn: $m5_count M5 pairs, the last ending at x = $m5_east um"
 
 write_db $build/3_pdn.odb
