@@ -108,18 +108,21 @@ $(SLICE)/hash/route: $(SLICE)/5_cts.odb FORCE
 $(SLICE)/5_route.odb: $(SLICE)/hash/route | $(SLICE)/5_cts.odb
 	$(SLICE_BACKEND) do-5_1_grt
 	cp $(SLICE_ORFS_RESULTS)/5_1_grt.odb $(SLICE)/5_grt.odb
+	rm -f $(SLICE)/orfs/reports/asap7/acp_slice/base/5_route_drc.rpt*
 	$(SLICE_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(SLICE_ORFS_RESULTS)/5_route.sdc $(SLICE)/5_route.sdc
 	cp $(SLICE_ORFS_RESULTS)/5_route.odb $@
 
 # ECO on the routed slice, for the misses that only extracted timing shows
 $(SLICE)/hash/eco: $(SLICE)/5_route.odb FORCE
-	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/acp_slice/eco.tcl flow/acp_slice/shift.sdc)
+	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/acp_slice/shift.sdc)
 
 $(SLICE)/5_eco.odb: $(SLICE)/hash/eco | $(SLICE)/5_route.odb
 	cp $(SLICE)/5_route.odb $(SLICE_ORFS_RESULTS)/5_route.odb
 	cp $(SLICE)/5_route.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
-	$(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/acp_slice/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	ECO_REPORTS=$(CURDIR)/$(SLICE)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp_slice/flow.sdc \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc \
+	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $@
 
 $(SLICE)/hash/final: $(SLICE)/5_eco.odb FORCE

@@ -847,11 +847,10 @@ event bus leaves the pins: the router's last markers, and the DRC and LVS
 faults, all lay there (runs/slice_route_2.rst).
 
 The slice's abstract, as the top sees it, closes M1 to M5 with one obstruction
-each, from the west edge to 1 um short of the signal pins. The obstructions
-that follow the slice's own wires are kept only in the strip along the pins,
-so that the top's router uses no gap between the slice's wires, which would
-move whenever the slice is routed again. M6 is open only in the three bands,
-and M7 only between the slice's supply pins.
+each, from the west edge up to the signal pins, so that the top's router uses
+no gap between the slice's wires, which would move whenever the slice is
+routed again. The top reaches the pins from the east. M6 is open only in the
+three bands, and M7 only between the slice's supply pins.
 
 Each bump is a 16 um square pad and feeds the M9 straps that lie under it. The
 M8 straps repeat with a period that divides 100 um, the slice height, so they

@@ -133,19 +133,36 @@ $(TOP)/hash/route: $(TOP)/5_cts.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/hash/route | $(TOP)/5_cts.odb
 	$(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/acp/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP)/5_grt.odb
+	rm -f $(TOP)/orfs/reports/asap7/acp/base/5_route_drc.rpt*
 	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP)/hash/final: $(TOP)/5_route.odb $(SLICE_VIEW_GDS) FORCE
+# ECO on the routed top, the slice's script with the top's constraints
+$(TOP)/hash/eco: $(TOP)/5_route.odb FORCE
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/acp/shift.sdc,$(SPINE_WIDTH))
+
+$(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
+	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
+	ECO_REPORTS=$(CURDIR)/$(TOP)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp/shift.sdc \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(TOP_RESULTS)/5_eco.odb $@
+
+$(TOP)/hash/final: $(TOP)/5_eco.odb $(SLICE_VIEW_GDS) FORCE
 	$(call content_hash,$< $(SLICE_VIEW_GDS) $(TOP_BACKEND_INPUTS),$(SPINE_WIDTH))
 
-$(TOP)/6_final.odb: $(TOP)/hash/final | $(TOP)/5_route.odb
+$(TOP)/6_final.odb: $(TOP)/hash/final | $(TOP)/5_eco.odb
+	cp $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_BACKEND) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $@
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP)/
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP)/5_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb

@@ -34,6 +34,10 @@ route_again congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  -format full_clock_expanded > $::env(REPORTS_DIR)/5_1_grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  -format full_clock_expanded > $::env(REPORTS_DIR)/5_1_grt_hold.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -35,9 +35,8 @@ if {$role eq "slow"} {
 
   # M1 to M5 are the slice's alone. The abstract's own obstructions follow the slice's wires,
   # merged, and leave gaps that the top's router could use; those gaps move whenever the slice
-  # is routed again. So each of these layers is closed from the west edge up to 1 um short of
-  # the signal pins, which all stand on the east edge; the strip along the pins keeps the
-  # abstract's own obstructions, so that the top reaches the pins from the east.
+  # is routed again, by its ECO too. So each of these layers is closed from the west edge up to
+  # the signal pins, which all stand on the east edge; the top reaches them from the east.
   set pin_x [$die xMax]
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -51,7 +50,7 @@ if {$role eq "slow"} {
   if {$strip > [$block micronsToDbu 1.0]} {
     error "signal pins expected on the east edge only, one is [expr {$strip / double([$block getDbUnitsPerMicron])}] um inside it"
   }
-  set closed_x [expr {$pin_x - [$block micronsToDbu 1.0]}]
+  set closed_x $pin_x
   foreach name {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
       [$die xMin] [$die yMin] $closed_x [$die yMax]

@@ -1,6 +1,8 @@
+# ECO on a routed database, for the misses that only extracted timing shows. The level's flow
+# SDC comes from ECO_FLOW_SDC, its shift SDC from ECO_SHIFT_SDC, and reports go to ECO_REPORTS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-set reports $::env(SLICE_BUILD)/reports
+set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
 proc extracted_timing {sdc} {
@@ -10,12 +12,36 @@ proc extracted_timing {sdc} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 
+# each cell's place and master, to find what the repairs added or changed
 proc cell_places {} {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   return $places
+}
+
+# markers that the routing stage left, from its DRC report; a missing report stops the stage
+# as the box of each marker in um
+proc route_markers {} {
+  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {![file exists $report]} {
+    error "eco: no routing report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set count [regexp -all -line {^\s*violation type:} $text]
+  set boxes [regexp -all -inline -line \
+    {^\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text]
+  set markers {}
+  foreach {all x1 y1 x2 y2} $boxes {
+    lappend markers [list $x1 $y1 $x2 $y2]
+  }
+  if {[llength $markers] != $count} {
+    error "eco: $count markers in $report, [llength $markers] boxes read"
+  }
+  return $markers
 }
 
 # Pins over the slew limit, from report_check_types on the extracted nets, as {pin slew} pairs.
@@ -45,7 +71,7 @@ remove_fillers
 
 # The functional constraints first. read_sdc adds to what is loaded, so the shift mode's
 # constraints come second, for the hold repair alone.
-extracted_timing $::env(PROJECT_ROOT)/flow/acp_slice/flow.sdc
+extracted_timing $::env(ECO_FLOW_SDC)
 # the stage's SDC for the stages after it, written before the shift constraints join
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
 report_worst_slack -max
@@ -54,10 +80,10 @@ report_check_types -max_slew -violators > $reports/eco_before_electrical.rpt
 set far_sinks [slew_violators]
 
 # Slews over the cells' limit were found on the extracted nets, where the flow's estimates
-# had seen none: on run 2, thirteen loads of one placement buffer lay 75 um from it, and one
-# flop drove a load 54 um away. repair_design works from its own estimates (EST-0027) and
-# found nothing there, so each such net gets a buffer for its far loads, halfway between the
-# driver and those loads.
+# had seen none: in the slice's run 2, thirteen loads of one placement buffer lay 75 um from
+# it, and one flop drove a load 54 um away. repair_design works from its own estimates
+# (EST-0027) and found nothing there, so each such net gets a buffer for its far loads,
+# halfway between the driver and those loads.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set loads [dict create]
@@ -89,30 +115,63 @@ dict for {net pins} $loads {
 }
 repair_design -slew_margin 20
 
-# Setup: run 2 missed by 14 ps on one path, an event-buffer read pointer to the link SRAM's
-# address, on the extracted nets.
+# Setup on the extracted nets: the slice's run 2 missed by 14 ps on one path, an event-buffer
+# read pointer to the link SRAM's address.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 
 # Shift hold on the scan inputs: the flow's SDC takes scan_in as a false path, so these are
 # repaired here under the shift constraints.
-extracted_timing $::env(PROJECT_ROOT)/flow/acp_slice/shift.sdc
+extracted_timing $::env(ECO_SHIFT_SDC)
 report_worst_slack -min
 repair_timing -hold -hold_margin 10 -skip_pin_swap
 
 # New cells keep a site free on each side, so that the pins beside them keep an access point
 # for the router (DRT-1231 otherwise).
 set added {}
+set resized 0
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added [$inst getName]
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $name
+  } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    incr resized
   }
 }
-puts "eco: [llength $added] cells added"
+set markers [route_markers]
+puts "eco: [llength $added] cells added, $resized resized, [llength $markers] markers left by routing"
+if {[llength $added] == 0 && $resized == 0 && [llength $markers] == 0} {
+  # Nothing to place or route: the routed database stands, with its fill back.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extracted_timing $::env(ECO_SHIFT_SDC)
+  report_worst_slack -min
+  orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+  exit
+}
 if {[llength $added] > 0} {
   set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
+# The slice's markers of runs 2 and 3 lay where the cells beside the pin edge stood at 82% of
+# the rows, against 62% over the slice. Cells within 1.5 um of a marker move out before the
+# nets are routed again: a placement blockage over each marker's surroundings for the
+# legalization, removed after it.
+set core [$block getCoreArea]
+set spots {}
+foreach marker $markers {
+  lassign $marker x1 y1 x2 y2
+  lappend spots [odb::dbBlockage_create $block \
+    [expr {max([$core xMin], round(($x1 - 1.5) * $dbu))}] \
+    [expr {max([$core yMin], round(($y1 - 1.5) * $dbu))}] \
+    [expr {min([$core xMax], round(($x2 + 1.5) * $dbu))}] \
+    [expr {min([$core yMax], round(($y2 + 1.5) * $dbu))}]]
+}
 detailed_placement
+foreach spot $spots {
+  odb::dbBlockage_destroy $spot
+}
 check_placement -verbose
+# the platform's layer range and adjustment, as in the flow's global route
+source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 proc unroute {nets} {
@@ -124,7 +183,7 @@ proc unroute {nets} {
   }
 }
 # nets that need routing again
-# Rerouting only the nets near edits and markers crashed the router on run 2 (a broken
+# Rerouting only the nets near edits and markers crashed the router on the slice's run 2 (a broken
 # connectivity check on a net beside them, then a segmentation fault), so every signal net
 # loses its wires and the router starts again from the global routes.
 set block [ord::get_db_block]
@@ -140,7 +199,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # after: the shift constraints are still loaded, so the functional figures come from sign-off
-extracted_timing $::env(PROJECT_ROOT)/flow/acp_slice/shift.sdc
+extracted_timing $::env(ECO_SHIFT_SDC)
 report_worst_slack -min
 report_check_types -max_slew -violators > $reports/eco_after_electrical.rpt
 
