@@ -22,6 +22,18 @@ proc cell_places {} {
 }
 
 # markers that the routing stage left, from its DRC report; a missing report stops the stage
+# the signal nets that the routing stage's markers name
+proc marker_nets {} {
+  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS}} { lappend names $name }
+  }
+  return [lsort -unique $names]
+}
+
 # as the box of each marker in um
 proc route_markers {} {
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -151,13 +163,21 @@ if {[llength $added] == 0 && $resized == 0 && [llength $markers] == 0} {
 if {[llength $added] > 0} {
   set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
+# ECO_REROUTE: "all" (the slice) routes every signal net again; "changed" (the top, whose
+# routing takes too long to repeat) routes again only the nets of new, resized or moved cells
+# and those that the routing stage's markers name.
+set reroute $::env(ECO_REROUTE)
+if {$reroute ni {all changed}} {
+  error "eco: ECO_REROUTE is '$reroute', not all or changed"
+}
+
 # The slice's markers of runs 2 and 3 lay where the cells beside the pin edge stood at 82% of
-# the rows, against 62% over the slice. Cells within 1.5 um of a marker move out before the
-# nets are routed again: a placement blockage over each marker's surroundings for the
+# the rows, against 62% over the slice. Where every net is routed again, cells within 1.5 um
+# of a marker move out first: a placement blockage over each marker's surroundings for the
 # legalization, removed after it.
 set core [$block getCoreArea]
 set spots {}
-foreach marker $markers {
+foreach marker [expr {$reroute eq "all" ? $markers : {}}] {
   lassign $marker x1 y1 x2 y2
   lappend spots [odb::dbBlockage_create $block \
     [expr {max([$core xMin], round(($x1 - 1.5) * $dbu))}] \
@@ -183,16 +203,36 @@ proc unroute {nets} {
   }
 }
 # nets that need routing again
-# Rerouting only the nets near edits and markers crashed the router on the slice's run 2 (a broken
-# connectivity check on a net beside them, then a segmentation fault), so every signal net
-# loses its wires and the router starts again from the global routes.
-set block [ord::get_db_block]
+# Rerouting only the nets near edits and markers crashed the router on the slice's run 2 (a
+# broken connectivity check on a net beside them, then a segmentation fault), so there every
+# signal net loses its wires and the router starts again from the global routes.
 set signal_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { lappend signal_nets $net }
+if {$reroute eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { lappend signal_nets $net }
+  }
+} else {
+  set names [marker_nets]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+        [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    lappend signal_nets $net
+  }
 }
 unroute $signal_nets
-puts "eco: all [llength $signal_nets] signal nets routed again"
+puts "eco: $reroute: [llength $signal_nets] signal nets routed again"
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
