@@ -18,8 +18,9 @@ export SETUP_SLACK_MARGIN     = 0
 
 # routing, signals up to M7
 export SKIP_INCREMENTAL_REPAIR = 0
-# as in the slice, routing ends after 20 passes
-export DETAILED_ROUTE_END_ITERATION = 20
+# Routing ends after 12 passes, since the top's first pass alone ran for most of an hour on six
+# threads; the ECO stage routes again the nets that the markers left then name.
+export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_REPORT_METRICS     = 1
 export GDS_ALLOW_EMPTY         = fakeram.*
 # the slice's GDS, given by flow/acp/acp.mk to match the slice's views

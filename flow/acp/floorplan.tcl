@@ -21,19 +21,30 @@ read_sdc $::env(PROJECT_ROOT)/flow/acp/func.sdc
 # The slices fill the die but for the spine. Rows are made over the whole die, because the
 # floorplan refuses a block wider than the core, and cut where the slices stand. The first and
 # last rails stay two rows inside the die, where their vias can stand.
+# The upper two slices stand 100.032 um up, not 100: their M4 pins sit on the slice's own M4
+# tracks (0.012 um + n x 0.048 um), and 100 um is no whole number of those pitches, so at 100 um
+# every pin of the upper slices lay a third of a pitch off the top's tracks (DRT-0418 on all of
+# them) and the first routing pass met tens of thousands of markers.
 set spine_west 150
 set spine_east [expr {150 + $::env(SPINE_WIDTH)}]
 set die_width [expr {$spine_east + 150}]
-initialize_floorplan -die_area [list 0 0 $die_width 200] -core_area [list 0 0.54 $die_width 199.5] -site asap7sc7p5t
+set upper_y 100.032
+set die_height [expr {$upper_y + 100}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0.54 $die_width [expr {$die_height - 0.5}]] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set m4_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+if {abs($upper_y / $m4_pitch - round($upper_y / $m4_pitch)) > 1e-6} {
+  error "upper slices at $upper_y um are off the M4 pitch of $m4_pitch um"
+}
 
 # slices, mirrored east of the spine so that all four pin edges face it
 # They are set through the database, since the upper two reach the die edge above the last row.
 set block [ord::get_db_block]
 foreach {name x y orient} [list \
-  u_slice0 0 100 R0 \
+  u_slice0 0 $upper_y R0 \
   u_slice1 0 0 R0 \
-  u_slice2 $spine_east 100 MY \
+  u_slice2 $spine_east $upper_y MY \
   u_slice3 $spine_east 0 MY \
 ] {
   set inst [$block findInst $name]
@@ -73,7 +84,7 @@ proc spread_pins {pins layer edge from to} {
     switch $edge {
       west { set location [list 0 $track] }
       east { set location [list $::die_width $track] }
-      north { set location [list $track 200] }
+      north { set location [list $track $::die_height] }
       south { set location [list $track 0] }
     }
     set size [expr {$edge in {west east} ? {0.4 0.032} : {0.024 0.4}}]
@@ -102,7 +113,7 @@ foreach box [$slice_master getObstructions] {
 }
 set floors [lsort -integer -index 0 $floors]
 set bands {}
-foreach slice_y {100 0} {
+foreach slice_y [list $upper_y 0] {
   foreach below [lrange $floors 0 end-1] above [lrange $floors 1 end] {
     set low [expr {$slice_y + [ord::dbu_to_microns [lindex $below 1]] + 0.5}]
     set high [expr {$slice_y + [ord::dbu_to_microns [lindex $above 0]] - 0.5}]

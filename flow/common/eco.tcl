@@ -133,8 +133,12 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 
 # Shift hold on the scan inputs: the flow's SDC takes scan_in as a false path, so these are
 # repaired here under the shift constraints.
+# On the extracted nets the hold repair routed its buffers globally and stopped on congestion
+# (GRT-0232), with or without an incremental route open, so hold is judged on the extracted
+# nets and repaired on placement estimates.
 extracted_timing $::env(ECO_SHIFT_SDC)
 report_worst_slack -min
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -skip_pin_swap
 
 # New cells keep a site free on each side, so that the pins beside them keep an access point
@@ -163,9 +167,11 @@ if {[llength $added] == 0 && $resized == 0 && [llength $markers] == 0} {
 if {[llength $added] > 0} {
   set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
-# ECO_REROUTE: "all" (the slice) routes every signal net again; "changed" (the top, whose
-# routing takes too long to repeat) routes again only the nets of new, resized or moved cells
-# and those that the routing stage's markers name.
+# ECO_REROUTE: "all" routes every signal net again; "changed" routes again only the nets of
+# new, resized or moved cells and those that the routing stage's markers name. Both levels use
+# "changed": the top's routing takes too long to repeat, and the slice's third run left 11
+# markers away from the pin edge. "all" served the slice's second run, whose partial reroute
+# crashed beside the crowded pin edge.
 set reroute $::env(ECO_REROUTE)
 if {$reroute ni {all changed}} {
   error "eco: ECO_REROUTE is '$reroute', not all or changed"
