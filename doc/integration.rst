@@ -1,7 +1,7 @@
 Waterbuck-ACP integration notes
 ===============================
 
-Waterbuck-ACP is delivered as one hardened block, ``acp``, of 450 x 200 um.
+Waterbuck-ACP is delivered as one hardened block, ``acp``, of 450 x 200.032 um.
 It contains four placed copies of the hardened slice ``acp_slice`` and the
 spine logic between them. The chip sees only the top's ports, which are given
 in Waterbuck-ACP interface. The floorplan, clocking and power plan behind

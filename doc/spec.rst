@@ -662,16 +662,25 @@ each slice sits under six bumps, three of each rail, in the same places.
 
 .. table:: Outlines
 
-   ============  ============  ==============================
-   block         outline       placement
-   ============  ============  ==============================
-   ``u_slice0``  150 x 100 um  (0, 100), R0
-   ``u_slice1``  150 x 100 um  (0, 0), R0
-   ``u_slice2``  150 x 100 um  (300, 100), MY
-   ``u_slice3``  150 x 100 um  (300, 0), MY
-   spine         150 x 200 um  x from 150 to 300
-   die           450 x 200 um  36 bumps, 9 columns and 4 rows
-   ============  ============  ==============================
+   ============  =================  ==============================
+   block         outline            placement
+   ============  =================  ==============================
+   ``u_slice0``  150 x 100 um       (0, 100.032), R0
+   ``u_slice1``  150 x 100 um       (0, 0), R0
+   ``u_slice2``  150 x 100 um       (300, 100.032), MY
+   ``u_slice3``  150 x 100 um       (300, 0), MY
+   spine         150 x 200 um       x from 150 to 300
+   die           450 x 200.032 um   36 bumps, 9 columns and 4 rows
+   ============  =================  ==============================
+
+The upper slices stand 100.032 um up, not 100 um. The slice's pins sit on its
+own M4 tracks, 0.012 um plus a whole number of 0.048 um pitches, and 100 um is
+no whole number of pitches: at 100 um every pin of the upper two slices lay a
+third of a pitch off the top's tracks, and the router's first pass on such a
+top met tens of thousands of markers. 100.032 um is 2,084 pitches. The bump
+grid and the M8 and M9 straps are unchanged, so in the upper slices they
+cross the M7 pins 0.032 um lower in the slice's own frame than in the lower
+ones.
 
 The die is two slices and the spine wide (150 + 150 + 150 = 450 um) and two
 slices high. The spine is three pitches wide, and it must stay an odd number of

@@ -75,11 +75,29 @@ proc slew_violators {} {
 # before
 set before [cell_places]
 
-# The routed slice is edited in place: fill goes, new cells are legalized beside their
-# neighbours, and every signal net is routed again from a new global route. Repairs read the
-# extracted parasitics. An incremental global route is not used: after the hold repair it
-# stopped repair_design (RSZ-0074, a net whose route no longer reached its pins).
+# The routed database is edited in place: fill goes, new cells are legalized beside their
+# neighbours, and the nets that need it are routed again (ECO_REROUTE below). Repairs read the
+# extracted parasitics. The functional repairs come before the hold repair: after it, inside an
+# incremental global route, repair_design stopped (RSZ-0074, a net whose route no longer
+# reached its pins).
 remove_fillers
+
+# ECO_REROUTE: "all" routes every signal net again; "changed" routes again only the nets of
+# new, resized or moved cells and those that the routing stage's markers name. Both levels use
+# "changed": the top's routing takes too long to repeat, and the slice's third run left 11
+# markers away from the pin edge. "all" served the slice's second run, whose partial reroute
+# crashed beside the crowded pin edge.
+set reroute $::env(ECO_REROUTE)
+if {$reroute ni {all changed}} {
+  error "eco: ECO_REROUTE is '$reroute', not all or changed"
+}
+
+# Where only changed nets are routed again, the global route is incremental, so that the
+# nets that keep their wires keep their guides too: a full global route gave every net new
+# guides, and the router then met 1.3 million markers in its first pass.
+if {$reroute eq "changed"} {
+  global_route -start_incremental
+}
 
 # The functional constraints first. read_sdc adds to what is loaded, so the shift mode's
 # constraints come second, for the hold repair alone.
@@ -133,13 +151,13 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 
 # Shift hold on the scan inputs: the flow's SDC takes scan_in as a false path, so these are
 # repaired here under the shift constraints.
-# On the extracted nets the hold repair routed its buffers globally and stopped on congestion
-# (GRT-0232), with or without an incremental route open, so hold is judged on the extracted
-# nets and repaired on placement estimates.
+# Hold is left to the flow, whose repair at global route leaves scan enable free and so
+# covers the shift paths too. Here the hold repair routed its buffers globally and stopped on
+# congestion (GRT-0232); on placement estimates it put 97 buffers on paths that the extracted
+# nets did not show as failing, and the shift constraints, read on top of the functional
+# ones, do not give the shift mode's own figures.
 extracted_timing $::env(ECO_SHIFT_SDC)
 report_worst_slack -min
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -skip_pin_swap
 
 # New cells keep a site free on each side, so that the pins beside them keep an access point
 # for the router (DRT-1231 otherwise).
@@ -155,8 +173,11 @@ foreach inst [$block getInsts] {
 }
 set markers [route_markers]
 puts "eco: [llength $added] cells added, $resized resized, [llength $markers] markers left by routing"
-if {[llength $added] == 0 && $resized == 0 && [llength $markers] == 0} {
-  # Nothing to place or route: the routed database stands, with its fill back.
+if {[llength $added] == 0 && $resized == 0} {
+  # Nothing to place or route: the routed database stands, with its fill back. Markers alone
+  # are not routed again: on the slice's run 3, routing 668 nets again beside the kept wires
+  # met 594,039 markers a third of the way through the router's first pass (1.3 million with
+  # a full global route first), and routing every net again repeats the routing stage.
   filler_placement $::env(FILL_CELLS)
   global_connect
   extracted_timing $::env(ECO_SHIFT_SDC)
@@ -166,15 +187,6 @@ if {[llength $added] == 0 && $resized == 0 && [llength $markers] == 0} {
 }
 if {[llength $added] > 0} {
   set_placement_padding -instances [get_cells $added] -left 1 -right 1
-}
-# ECO_REROUTE: "all" routes every signal net again; "changed" routes again only the nets of
-# new, resized or moved cells and those that the routing stage's markers name. Both levels use
-# "changed": the top's routing takes too long to repeat, and the slice's third run left 11
-# markers away from the pin edge. "all" served the slice's second run, whose partial reroute
-# crashed beside the crowded pin edge.
-set reroute $::env(ECO_REROUTE)
-if {$reroute ni {all changed}} {
-  error "eco: ECO_REROUTE is '$reroute', not all or changed"
 }
 
 # The slice's markers of runs 2 and 3 lay where the cells beside the pin edge stood at 82% of
@@ -198,7 +210,11 @@ foreach spot $spots {
 check_placement -verbose
 # the platform's layer range and adjustment, as in the flow's global route
 source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+if {$reroute eq "changed"} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+} else {
+  global_route -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+}
 
 proc unroute {nets} {
   foreach net $nets {
