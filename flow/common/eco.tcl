@@ -5,11 +5,19 @@ load_design 5_route.odb 5_route.sdc
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
+# extract_parasitics alone leaves the timer on wire-load models (EST-0027): on the slice's run 3
+# the ECO read +334 ps of setup and no slew over the limit where sign-off read -2.2 ps and 38
+# pins. The extracted nets go through a SPEF into every corner, as in the flow's final report.
 proc extracted_timing {sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 # each cell's place and master, to find what the repairs added or changed

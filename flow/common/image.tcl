@@ -13,5 +13,9 @@ gui::set_display_controls "Layers/V5" visible false
 gui::set_display_controls "Layers/V6" visible false
 gui::set_display_controls "Blockages/*" visible true
 gui::fit
-save_image -width 1500 $::env(IMAGE_PNG)
+# the die, named, since an image of the fitted view alone failed to write (GUI-0078)
+set die [[ord::get_db_block] getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 1500 $::env(IMAGE_PNG)
 exit
