@@ -121,7 +121,7 @@ $(SLICE)/5_eco.odb: $(SLICE)/hash/eco | $(SLICE)/5_route.odb
 	cp $(SLICE)/5_route.odb $(SLICE_ORFS_RESULTS)/5_route.odb
 	cp $(SLICE)/5_route.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
 	ECO_REPORTS=$(CURDIR)/$(SLICE)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp_slice/flow.sdc \
-	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=changed \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=all \
 	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $@
 

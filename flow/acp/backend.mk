@@ -18,9 +18,9 @@ export SETUP_SLACK_MARGIN     = 0
 
 # routing, signals up to M7
 export SKIP_INCREMENTAL_REPAIR = 0
-# Routing ends after 12 passes, since the top's first pass alone ran for most of an hour on six
-# threads; the ECO stage routes again the nets that the markers left then name.
-export DETAILED_ROUTE_END_ITERATION = 12
+# Routing ends after 6 passes, since the top's first pass alone ran for most of an hour on six
+# threads; the markers left then stand until the ECO stage routes their nets again.
+export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_REPORT_METRICS     = 1
 export GDS_ALLOW_EMPTY         = fakeram.*
 # the slice's GDS, given by flow/acp/acp.mk to match the slice's views

@@ -91,10 +91,12 @@ set before [cell_places]
 remove_fillers
 
 # ECO_REROUTE: "all" routes every signal net again; "changed" routes again only the nets of
-# new, resized or moved cells and those that the routing stage's markers name. Both levels use
-# "changed": the top's routing takes too long to repeat, and the slice's third run left 11
-# markers away from the pin edge. "all" served the slice's second run, whose partial reroute
-# crashed beside the crowded pin edge.
+# new, resized or moved cells and those that the routing stage's markers name. The slice uses
+# "all": on its run 3, routing again only 130 changed nets beside the kept wires met 597,659
+# markers a third of the way through the router's first pass, with the kept cells locked, and
+# a session that only opened an incremental global route and put the fill back left 5,897
+# corner-spacing markers that the routed database did not have. The top uses "changed", whose
+# routing takes too long to repeat; it has not been run there.
 set reroute $::env(ECO_REROUTE)
 if {$reroute ni {all changed}} {
   error "eco: ECO_REROUTE is '$reroute', not all or changed"
@@ -211,7 +213,22 @@ foreach marker [expr {$reroute eq "all" ? $markers : {}}] {
     [expr {min([$core xMax], round(($x2 + 1.5) * $dbu))}] \
     [expr {min([$core yMax], round(($y2 + 1.5) * $dbu))}]]
 }
+# Where only changed nets are routed again, the cells that the repairs left alone are locked
+# for the legalization, so that only new and resized cells move and every kept wire still meets
+# its pins.
+set locked {}
+foreach inst [expr {$reroute eq "changed" ? [$block getInsts] : {}}] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach spot $spots {
   odb::dbBlockage_destroy $spot
 }

@@ -6,11 +6,11 @@ four events to a 128-bit context per queue pair, and merges completion records a
 each. The top (`acp`) holds the event steering, the two merges with the queue-pair-to-CQ map and CQ context, the APB
 registers and the memory BIST of all 19 SRAMs. It is built in ASAP7 at 800 MHz.
 
-The design is not signed off. The slice is routed to GDS twice: the first run passed DRC and LVS but missed static
-IR drop by four times; the second run, on a grid made for IR, meets the IR share (0.31%) and misses setup by 14 ps on
-one path and routing at the pin edge. The top has its clock tree; its first global route overflowed in the buses'
-bands over the slices because of the slice's abstract, which is now fixed, and the top has no routing or GDS yet.
-The RTL is frozen (runs/rtl_freeze.rst).
+The design is not signed off. The slice is routed to GDS three times: the first run passed DRC and LVS but
+missed static IR drop by four times; the second, on a grid made for IR, met the IR share and left routing faults at
+the pin edge; the third, with the M5 straps kept off the pin edge, cleared the pin edge, meets IR (0.31%) and hold
+(+16 ps), and misses setup by 2.2 ps on one path, the slew limit on 38 pins, and DRC and LVS (runs/slice_route_3.rst).
+The top's results are in runs/top_route_2.rst. The RTL is frozen (runs/rtl_freeze.rst).
 
 ![placed top: four slices (green) around a 150 um spine](runs/top_place_2.png)
 
