@@ -146,7 +146,7 @@ $(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
 	ECO_REPORTS=$(CURDIR)/$(TOP)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
-	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp/shift.sdc ECO_REROUTE=changed \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp/shift.sdc ECO_REROUTE=all \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(TOP_RESULTS)/5_eco.odb $@
 

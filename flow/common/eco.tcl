@@ -95,8 +95,8 @@ remove_fillers
 # "all": on its run 3, routing again only 130 changed nets beside the kept wires met 597,659
 # markers a third of the way through the router's first pass, with the kept cells locked, and
 # a session that only opened an incremental global route and put the fill back left 5,897
-# corner-spacing markers that the routed database did not have. The top uses "changed", whose
-# routing takes too long to repeat; it has not been run there.
+# corner-spacing markers that the routed database did not have. The top uses "all" too, for
+# the same reason, though its routing takes most of an hour to repeat.
 set reroute $::env(ECO_REROUTE)
 if {$reroute ni {all changed}} {
   error "eco: ECO_REROUTE is '$reroute', not all or changed"
