@@ -23,15 +23,15 @@ The top's results are in runs/top_route_2.rst. The RTL is frozen (runs/rtl_freez
 | slice setup at placement, SS | no worse than -62 ps | +176 ps (second grid) | runs/slice_route_2.rst (652f052) |
 | top setup at placement, SS | no worse than -62 ps | -13.6 ps | runs/top_cts_3.rst (784b564) |
 | top setup and hold after the clock tree | met | +0.14 ps, hold +10.0 ps (flow estimate, SS and FF) | runs/top_cts_3.rst (784b564) |
-| slice setup and hold after routing, every mode and corner | met | setup -14 ps at SS on one endpoint (open), hold +7.7 ps | runs/slice_route_2.rst (b5d61d5, no ECO) |
-| slice static IR drop at virus power | 0.4% | 0.31% VDD, 0.28% VSS at 28.2 mW, fed where the top's M8 crosses M7 | runs/slice_route_2.rst |
+| slice setup and hold after routing, every mode and corner | met | setup -2.2 ps at SS on one endpoint (open), hold +16.0 ps | runs/slice_route_3.rst (274d783) |
+| slice static IR drop at virus power | 0.4% | 0.31% (2.19 mV, worst rail) at 28.2 mW, fed where the top's M8 crosses M7 | runs/slice_route_3.rst (274d783) |
 | slice utilization, routed | 53% | 62.6% (open); 200 x 100 um would read 47.0% | runs/rtl_freeze.rst |
 | SLVT share of cells | at most 25% | 12.9% in the placed slice, 7.3% in the placed top | `scripts/checks/test_checks.sh` |
 | plain channels | at most 12 um | 2.16 um in the slice | same |
-| slice DRC and LVS | clean | run 1: 0 and passed; run 2: 5 DRC markers and 6 shorts at the pin edge (open) | runs/slice_route_1.rst, runs/slice_route_2.rst |
+| slice DRC and LVS | clean | run 1: 0 and passed; run 2: 5 DRC markers and 6 shorts at the pin edge; run 3: none at the pin edge, 9,798 DRC markers and 3 shorts elsewhere (open) | runs/slice_route_3.rst |
 | mutants caught | as the locked limits set | top 27 of 30 (90%), control 100%; slice 29 of 30 (53b7de5) | `signoff run --only mutants` (7d087ae) |
 | line and branch coverage | 90% | 99.3% and 98.4% | `signoff run --only coverage` (7d087ae) |
-| slice pins over the slew limit | none over 320 ps | 14, worst 374 ps (open) | runs/slice_route_2.rst |
+| slice pins over the slew limit | none over 320 ps | 38 at SS, worst 343 ps; 61 at FF, worst 358 ps (open) | runs/slice_route_3.rst |
 | top routing, GDS, sign-off, IR sum, flat timing | see doc/spec.rst | not reached | runs/top_route_1.rst |
 
 Open items stand in signoff/pending with their figures. Mutants that no test at the ports can catch are listed in
