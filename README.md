@@ -32,7 +32,7 @@ The top's results are in runs/top_route_2.rst. The RTL is frozen (runs/rtl_freez
 | mutants caught | as the locked limits set | top 27 of 30 (90%), control 100%; slice 29 of 30 (53b7de5) | `signoff run --only mutants` (7d087ae) |
 | line and branch coverage | 90% | 99.3% and 98.4% | `signoff run --only coverage` (7d087ae) |
 | slice pins over the slew limit | none over 320 ps | 38 at SS, worst 343 ps; 61 at FF, worst 358 ps (open) | runs/slice_route_3.rst |
-| top routing, GDS, sign-off, IR sum, flat timing | see doc/spec.rst | not reached | runs/top_route_1.rst |
+| top routing, GDS, sign-off, IR sum, flat timing | see doc/spec.rst | not reached: first routing pass left 292,005 markers | runs/top_route_2.rst |
 
 Open items stand in signoff/pending with their figures. Mutants that no test at the ports can catch are listed in
 doc/verification.rst.
