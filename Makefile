@@ -114,14 +114,16 @@ $(SLICE)/5_route.odb: $(SLICE)/hash/route | $(SLICE)/5_cts.odb
 	cp $(SLICE_ORFS_RESULTS)/5_route.odb $@
 
 # ECO on the routed slice, for the misses that only extracted timing shows
+# ECO_REROUTE: all routes every signal net again, changed only those of edited cells
+SLICE_ECO_REROUTE ?= all
 $(SLICE)/hash/eco: $(SLICE)/5_route.odb FORCE
-	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/acp_slice/shift.sdc)
+	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc,$(SLICE_ECO_REROUTE))
 
 $(SLICE)/5_eco.odb: $(SLICE)/hash/eco | $(SLICE)/5_route.odb
 	cp $(SLICE)/5_route.odb $(SLICE_ORFS_RESULTS)/5_route.odb
 	cp $(SLICE)/5_route.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
 	ECO_REPORTS=$(CURDIR)/$(SLICE)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp_slice/flow.sdc \
-	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=all \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=$(SLICE_ECO_REROUTE) \
 	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $@
 

@@ -139,14 +139,15 @@ $(TOP)/5_route.odb: $(TOP)/hash/route | $(TOP)/5_cts.odb
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # ECO on the routed top, the slice's script with the top's constraints
+TOP_ECO_REROUTE ?= all
 $(TOP)/hash/eco: $(TOP)/5_route.odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/acp/shift.sdc,$(SPINE_WIDTH))
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp/shift.sdc,$(SPINE_WIDTH) $(TOP_ECO_REROUTE))
 
 $(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
 	ECO_REPORTS=$(CURDIR)/$(TOP)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
-	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp/shift.sdc ECO_REROUTE=all \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp/shift.sdc ECO_REROUTE=$(TOP_ECO_REROUTE) \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(TOP_RESULTS)/5_eco.odb $@
 

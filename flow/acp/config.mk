@@ -32,4 +32,8 @@ export SYNTH_ARGS      = -noabc
 export SPINE_WIDTH       ?= 150
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY     = 0.88
+# The spine's cells fill 29% of it. At a target density of 0.88 the placer packed them into
+# blocks: in top route 2, 255 bins of 5 x 5 um held 90 to 107% of their area in cells after the
+# repairs at global route while 228 stood empty, and the router's first pass met 292,005
+# markers on every layer. 0.55 spreads them to about twice their area.
+export PLACE_DENSITY     = 0.55

@@ -8,13 +8,18 @@ file mkdir $reports
 # extract_parasitics alone leaves the timer on wire-load models (EST-0027): on the slice's run 3
 # the ECO read +334 ps of setup and no slew over the limit where sign-off read -2.2 ps and 38
 # pins. The extracted nets go through a SPEF into every corner, as in the flow's final report.
-proc extracted_timing {sdc} {
+# The extraction runs on a written database in a process of its own (flow/common/extract.tcl):
+# run in this process, it rewrites the wires of the database that this stage writes, and on
+# slice run 3 that left 8,280 V1 enclosure and 5,897 corner-spacing markers.
+proc extracted_timing {sdc odb} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
-  write_spef $spef
+  file delete -force $spef
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash \
+    $::env(PROJECT_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} { error "eco: no SPEF from the extraction of $odb" }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -93,10 +98,10 @@ remove_fillers
 # ECO_REROUTE: "all" routes every signal net again; "changed" routes again only the nets of
 # new, resized or moved cells and those that the routing stage's markers name. The slice uses
 # "all": on its run 3, routing again only 130 changed nets beside the kept wires met 597,659
-# markers a third of the way through the router's first pass, with the kept cells locked, and
-# a session that only opened an incremental global route and put the fill back left 5,897
-# corner-spacing markers that the routed database did not have. The top uses "all" too, for
-# the same reason, though its routing takes most of an hour to repeat.
+# markers a third of the way through the router's first pass, with the kept cells locked. The
+# top uses "all" too, for the same reason, though its routing takes most of an hour to repeat.
+# That run extracted in this process first, which rewrote the kept wires (see extracted_timing)
+# and may account for its markers.
 set reroute $::env(ECO_REROUTE)
 if {$reroute ni {all changed}} {
   error "eco: ECO_REROUTE is '$reroute', not all or changed"
@@ -111,7 +116,7 @@ if {$reroute eq "changed"} {
 
 # The functional constraints first. read_sdc adds to what is loaded, so the shift mode's
 # constraints come second, for the hold repair alone.
-extracted_timing $::env(ECO_FLOW_SDC)
+extracted_timing $::env(ECO_FLOW_SDC) $::env(RESULTS_DIR)/5_route.odb
 # the stage's SDC for the stages after it, written before the shift constraints join
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
 report_worst_slack -max
@@ -166,7 +171,9 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 # congestion (GRT-0232); on placement estimates it put 97 buffers on paths that the extracted
 # nets did not show as failing, and the shift constraints, read on top of the functional
 # ones, do not give the shift mode's own figures.
-extracted_timing $::env(ECO_SHIFT_SDC)
+# The new cells' nets are not routed yet, so the shift figures here use the parasitics above.
+read_sdc $::env(ECO_SHIFT_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min
 
 # New cells keep a site free on each side, so that the pins beside them keep an access point
@@ -190,8 +197,6 @@ if {[llength $added] == 0 && $resized == 0} {
   # a full global route first), and routing every net again repeats the routing stage.
   filler_placement $::env(FILL_CELLS)
   global_connect
-  extracted_timing $::env(ECO_SHIFT_SDC)
-  report_worst_slack -min
   orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
   exit
 }
@@ -284,10 +289,9 @@ puts "eco: $reroute: [llength $signal_nets] signal nets routed again"
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 
 # after: the shift constraints are still loaded, so the functional figures come from sign-off
-extracted_timing $::env(ECO_SHIFT_SDC)
+extracted_timing $::env(ECO_SHIFT_SDC) $::env(RESULTS_DIR)/5_eco.odb
 report_worst_slack -min
 report_check_types -max_slew -violators > $reports/eco_after_electrical.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
