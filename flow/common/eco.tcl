@@ -176,18 +176,20 @@ read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -min
 
-# New cells keep a site free on each side, so that the pins beside them keep an access point
-# for the router (DRT-1231 otherwise).
+# New and resized cells keep a site free on each side, so that the pins beside them keep an
+# access point for the router (DRT-1231 otherwise; with only the new cells padded, a flop
+# beside a resized cell lost the access point of its scan enable).
 set added {}
-set resized 0
+set resized_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend added $name
   } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    incr resized
+    lappend resized_cells $name
   }
 }
+set resized [llength $resized_cells]
 set markers [route_markers]
 puts "eco: [llength $added] cells added, $resized resized, [llength $markers] markers left by routing"
 if {[llength $added] == 0 && $resized == 0} {
@@ -200,9 +202,8 @@ if {[llength $added] == 0 && $resized == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
   exit
 }
-if {[llength $added] > 0} {
-  set_placement_padding -instances [get_cells $added] -left 1 -right 1
-}
+set edited [concat $added $resized_cells]
+set_placement_padding -instances [get_cells $edited] -left 1 -right 1
 
 # The slice's markers of runs 2 and 3 lay where the cells beside the pin edge stood at 82% of
 # the rows, against 62% over the slice. Where every net is routed again, cells within 1.5 um
