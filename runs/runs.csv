@@ -15,3 +15,4 @@ slice_route_2,2026-12-23,b5d61d5,acp_slice,final (no ECO),-14.3,-14.3,7.7,0,5,45
 top_route_1,2026-12-23,2caaffd,acp,global route (stopped),-393.3,,-176.9,1549,,
 slice_route_3,2026-12-23,274d783,acp_slice,final (ECO made no edit),-2.2,-2.2,16.0,0,9798,4585
 top_route_2,2026-12-23,274d783,acp,detailed route (stopped),-15.6,,-35.3,0,292005,
+top_route_3,2026-12-23,d7e71f9,acp,detailed route (1 pass),22.6,,4.1,0,150224,

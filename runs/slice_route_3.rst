@@ -106,3 +106,40 @@ M3 and M4 (3,590 on M3, 1,402 on M4, most between supply via stacks and
 signal wires), the DRC deck reports 8,280 of V1.M2.EN.2 (enclosure of V1 by
 M2), 1,222 of M3.S.6 and 279 of M2.S.6, and 7 wires of the database are
 missing from the GDS. The misses stand in signoff/pending.
+
+Explained since
+---------------
+
+The corner-spacing and enclosure markers came from the ECO stage's own
+extraction, not from routing. Written as DEF, the routed database
+(``5_route.odb``) and the final one have the same cells, supply shapes, and
+signal segments and vias on every net (a script compared all 34,235 nets),
+but the final one's wires are merged into long paths. Running only
+``extract_parasitics`` on the routed database and writing it again gives the
+final database's NETS section line for line: the extraction rewrites every
+routed wire in the database that it runs on, and where the router had ended a
+segment at a via with no end extension (``( x y 0 )``), the merged path
+carries that zero extension onto the neighbouring segment, so M2 no longer
+encloses V1 and line ends meet corner to corner. The routed database checked
+alone met 17 markers; the same wires after the extraction met 5,897 corner-
+spacing markers at the router's check and 8,280 V1.M2.EN.2 at the DRC deck.
+
+The ECO (``flow/common/eco.tcl``, commit d7e71f9) now extracts written
+databases in an openroad process of its own (``flow/common/extract.tcl``) and
+writes its own database before the last extraction. Run again on this routed
+database (commit ddff8f9), it buffered three nets for slew (39, 13 and 12
+far loads), repair_design added 36 buffers and resized 12 cells, and
+repair_timing met setup on the link SRAM's address (-2.2 to +16.2 ps on
+the extracted nets), 39 cells added and 13 resized in all. Routing only the
+changed nets stopped in the router's pin access (DRT-1231, the scan enable
+of ``u_free_list.available[105]``), with the resized cells padded as well as
+the new ones, so the stage routes every net again (``ECO_REROUTE=all``).
+
+That run (``make slice-final``, 6 threads, started at commit ddff8f9's ECO)
+routed every net again; its markers after each pass were::
+
+    27118 9842 8119 3220 2347 2233 1944 1775 1590 1310 938 938 694 604 604 516 429 1943
+
+Late passes ran on one thread for 10 to 18 minutes each. The session stopped
+before its last passes, so there is no database, GDS or sign-off from it; the
+figures above are still those of run 3.

@@ -9,8 +9,10 @@ registers and the memory BIST of all 19 SRAMs. It is built in ASAP7 at 800 MHz.
 The design is not signed off. The slice is routed to GDS three times: the first run passed DRC and LVS but
 missed static IR drop by four times; the second, on a grid made for IR, met the IR share and left routing faults at
 the pin edge; the third, with the M5 straps kept off the pin edge, cleared the pin edge, meets IR (0.31%) and hold
-(+16 ps), and misses setup by 2.2 ps on one path, the slew limit on 38 pins, and DRC and LVS (runs/slice_route_3.rst).
-The top's results are in runs/top_route_2.rst. The RTL is frozen (runs/rtl_freeze.rst).
+(+16 ps), and misses setup by 2.2 ps on one path, the slew limit on 38 pins, and DRC and LVS (runs/slice_route_3.rst); most of
+its DRC markers came from the ECO stage's extraction rewriting the routed wires, which the ECO no longer does in its own
+process. The top is not routed: its router's first pass leaves 150,224 markers, 80% of them in the producer-index
+block in the middle of the spine (runs/top_route_3.rst). The RTL is frozen (runs/rtl_freeze.rst).
 
 ![placed top: four slices (green) around a 150 um spine](runs/top_place_2.png)
 
@@ -32,7 +34,7 @@ The top's results are in runs/top_route_2.rst. The RTL is frozen (runs/rtl_freez
 | mutants caught | as the locked limits set | top 27 of 30 (90%), control 100%; slice 29 of 30 (53b7de5) | `signoff run --only mutants` (7d087ae) |
 | line and branch coverage | 90% | 99.3% and 98.4% | `signoff run --only coverage` (7d087ae) |
 | slice pins over the slew limit | none over 320 ps | 38 at SS, worst 343 ps; 61 at FF, worst 358 ps (open) | runs/slice_route_3.rst |
-| top routing, GDS, sign-off, IR sum, flat timing | see doc/spec.rst | not reached: first routing pass left 292,005 markers | runs/top_route_2.rst |
+| top routing, GDS, sign-off, IR sum, flat timing | see doc/spec.rst | not reached: first routing pass left 150,224 markers, 80% in the producer-index block | runs/top_route_3.rst (d7e71f9) |
 
 Open items stand in signoff/pending with their figures. Mutants that no test at the ports can catch are listed in
 doc/verification.rst.
