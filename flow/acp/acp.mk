@@ -47,6 +47,9 @@ early-top: $(TOP_EARLY) $(TOP)/views/acp_slice.lef
 # They come from the final slice, or from the placed one where CI stops there.
 SLICE_VIEW_DB ?= $(SLICE)/6_final.odb
 SLICE_VIEW_GDS = $(SLICE_VIEW_DB:.odb=.gds)
+# the slice's layout merged into the top's GDS: the views' database's own, unless the views come
+# from a slice before routing, which has none
+SLICE_GDS ?= $(SLICE_VIEW_GDS)
 SLICE_VIEWS = PROJECT_ROOT=$(CURDIR) SLICE_PLACED=$(CURDIR)/$(SLICE_VIEW_DB) VIEW_ROLE=$(2) \
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/acp_slice/config.mk \
@@ -112,7 +115,7 @@ TOP_BACKEND = PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(CURDIR)/$(TOP) SPINE_WIDTH=$(SP
 	WORK_HOME=$(CURDIR)/$(TOP)/orfs \
 	TOP_RTL="$(abspath $(TOP_RTL))" \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
-	ADDITIONAL_GDS=$(CURDIR)/$(SLICE_VIEW_GDS) \
+	ADDITIONAL_GDS=$(CURDIR)/$(SLICE_GDS) \
 	NUM_CORES=$(TOP_THREADS)
 TOP_RESULTS = $(TOP)/orfs/results/asap7/acp/base
 TOP_BACKEND_INPUTS = flow/acp/backend.mk flow/acp/config.mk flow/acp/flow.sdc flow/acp/func.sdc
@@ -151,8 +154,8 @@ $(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(TOP_RESULTS)/5_eco.odb $@
 
-$(TOP)/hash/final: $(TOP)/5_eco.odb $(SLICE_VIEW_GDS) FORCE
-	$(call content_hash,$< $(SLICE_VIEW_GDS) $(TOP_BACKEND_INPUTS) flow/acp/pre_final_report.tcl,$(SPINE_WIDTH))
+$(TOP)/hash/final: $(TOP)/5_eco.odb $(SLICE_GDS) FORCE
+	$(call content_hash,$< $(SLICE_GDS) $(TOP_BACKEND_INPUTS) flow/acp/pre_final_report.tcl,$(SPINE_WIDTH))
 
 $(TOP)/6_final.odb: $(TOP)/hash/final | $(TOP)/5_eco.odb
 	cp $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_route.odb

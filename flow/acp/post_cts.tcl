@@ -35,6 +35,21 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the leaf, of {net x y} triples, whose buffer stands nearest x y, and its distance
+proc nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 # producer-index row gates (flow/acp/pre_cts.tcl)
 # Rows go in groups of 16, each on a BUFx12 beside its gates, driven from the leaf of the free
 # clk register tree whose buffer stands nearest.
@@ -69,15 +84,7 @@ dict for {group gates} $groups {
   }
   set x [expr {$sum_x / [llength $gates]}]
   set y [expr {$sum_y / [llength $gates]}]
-  set best ""
-  foreach leaf $index_leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf $index_leaves $x $y] best best_distance
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_index_$group]
   set output [odb::dbNet_create $block clk_index_${group}_clk]
   $output setSigType CLOCK
@@ -121,16 +128,7 @@ puts [format "clk registers: %d, %d free leaf nets" [llength $::register_pins] [
 foreach iterm $::macro_clock_pins {
   if {[[[$iterm getInst] getMaster] getName] eq "acp_slice"} continue
   lassign [centre [$iterm getBBox]] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf $leaves $x $y] best best_distance
   $iterm connect $best
   puts [format "%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]

@@ -8,6 +8,15 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(SLICE_PLACED)
 
+# A slice after the tree (its clock buffers named clkbuf_*) but before routing is globally
+# routed here, before the abstract's obstructions below close its layers.
+set spef [file rootname $::env(SLICE_PLACED)].spef
+set tree [llength [get_cells -quiet clkbuf_*]]
+if {![file exists $spef] && $tree} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  global_route
+}
+
 # abstract
 # The partition keeps its own routing out of three M6 bands by obstructions. Seen from the top
 # it is the other way round: the bands are open and the rest of M6 is the slice's, so the
@@ -104,13 +113,25 @@ close $sdc
 read_sdc $views/acp_slice_$role.sdc
 
 # A routed slice brings its extracted parasitics and its built tree, so its arcs include the
-# tree's insertion delay. A placed one is timed on estimates with ideal clocks.
-set spef [file rootname $::env(SLICE_PLACED)].spef
+# tree's insertion delay. A placed one is timed on estimates with ideal clocks. One after the
+# tree (its clock buffers named clkbuf_*) is timed on estimates with its tree propagated, so that
+# the top's trunk, which balances the slices against the model's clock tree path, sees the
+# tree's insertion delay before the slice is routed.
 if {[file exists $spef]} {
   read_spef $spef
   set_propagated_clock [all_clocks]
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  if {$tree} {
+    # On placement estimates the slice's tree gave 132 to 162 ps of insertion at the slow
+    # corner, against 180 to 287 ps in the routed slice's model (run 3): the estimate's
+    # straight wires miss the routes' detours. The global routes (above) come nearer.
+    estimate_parasitics -global_routing
+    set_propagated_clock [all_clocks]
+    puts "views: timed on global routes, $tree clock buffers, clocks propagated"
+  } else {
+    estimate_parasitics -placement
+    puts "views: timed on placement estimates, ideal clocks"
+  }
 }
 write_timing_model -library_name acp_slice_$role -cell_name acp_slice $views/acp_slice_$role.lib

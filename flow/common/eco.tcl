@@ -107,12 +107,13 @@ if {$reroute ni {all changed}} {
   error "eco: ECO_REROUTE is '$reroute', not all or changed"
 }
 
-# Where only changed nets are routed again, the global route is incremental, so that the
-# nets that keep their wires keep their guides too: a full global route gave every net new
-# guides, and the router then met 1.3 million markers in its first pass.
-if {$reroute eq "changed"} {
-  global_route -start_incremental
-}
+# The global route is incremental, so that the nets of cells that stay keep their guides: where
+# only changed nets were routed again, a full global route gave every net new guides and the
+# router met 1.3 million markers in its first pass. Where every net is routed again, the slice's
+# run 4 took a full global route too; its router ended at 948 markers after 19 passes (the
+# routing stage, on the flow's guides: 11 after 20), and sign-off read setup at -193 ps where
+# this stage had read +16.2 ps before the reroute. The kept guides are the flow's own.
+global_route -start_incremental
 
 # The functional constraints first. read_sdc adds to what is loaded, so the shift mode's
 # constraints come second, for the hold repair alone.
@@ -241,11 +242,7 @@ foreach spot $spots {
 check_placement -verbose
 # the platform's layer range and adjustment, as in the flow's global route
 source $::env(PLATFORM_DIR)/fastroute.tcl
-if {$reroute eq "changed"} {
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-} else {
-  global_route -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 proc unroute {nets} {
   foreach net $nets {
@@ -266,10 +263,31 @@ if {$reroute eq "all"} {
   }
 } else {
   set names [marker_nets]
+  # Cells that moved or changed, and the cells that abut them in their row: on the slice's run 3
+  # the router stopped in pin access (DRT-1231) on the scan enable of a kept flop beside a resized
+  # cell, whose kept wire no longer reached an access point. The nets of those neighbours are
+  # routed again as well.
+  set changed_cells {}
+  set rows [dict create]
   foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq \
         [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    lappend changed_cells $inst
+  }
+  set reach [expr {round(0.5 * $dbu)}]
+  set neighbours {}
+  foreach inst $changed_cells {
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x1 x2 other
+      if {$x2 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach} { lappend neighbours $other }
+    }
+  }
+  puts "eco: [llength $changed_cells] cells moved or changed, [llength [lsort -unique $neighbours]] with their row neighbours"
+  foreach inst [lsort -unique [concat $changed_cells $neighbours]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
