@@ -114,8 +114,9 @@ $(SLICE)/5_route.odb: $(SLICE)/hash/route | $(SLICE)/5_cts.odb
 	cp $(SLICE_ORFS_RESULTS)/5_route.odb $@
 
 # ECO on the routed slice, for the misses that only extracted timing shows
-# ECO_REROUTE: all routes every signal net again, changed only those of edited cells
-SLICE_ECO_REROUTE ?= all
+# ECO_REROUTE: all routes every signal net again, changed only those of edited cells and
+# their neighbours (flow/common/eco.tcl); not yet run on the slice with "changed"
+SLICE_ECO_REROUTE ?= changed
 $(SLICE)/hash/eco: $(SLICE)/5_route.odb FORCE
 	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc,$(SLICE_ECO_REROUTE))
 

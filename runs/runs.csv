@@ -18,3 +18,6 @@ top_route_2,2026-12-23,274d783,acp,detailed route (stopped),-15.6,,-35.3,0,29200
 top_route_3,2026-12-23,d7e71f9,acp,detailed route (1 pass),22.6,,4.1,0,150224,
 top_route_4,2026-12-23,1602ec9,acp,detailed route (pass 2 stopped),44.6,,9.5,0,93689,
 top_route_5,2026-12-23,c570cfc,acp,detailed route (2 passes recorded),30.9,,9.3,0,6247,
+slice_route_4,2026-12-23,b4a9fc8,acp_slice,final (ECO rerouted every net),-193.5,,13.0,0,,4590
+slice_route_5,2026-12-24,ffbe558,acp_slice,final (ECO rerouted every net on kept guides),-243.5,,15.8,0,378,4590
+top_route_6,2026-12-24,ffbe558,acp,final (ECO rerouted changed nets; 108 nets broken),-1.0,,-116.8,0,454,

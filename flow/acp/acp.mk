@@ -86,8 +86,10 @@ $(TOP)/hash/pdn: $(TOP)/2_floorplan.odb FORCE
 $(TOP)/3_pdn.odb: $(TOP)/hash/pdn | $(TOP)/2_floorplan.odb
 	$(call TOP_STAGE,pdn,3_pdn)
 
+# the slice's timing model too, which timing-driven placement reads: a new model leaves the
+# floorplan's and the grid's databases as they were
 $(TOP)/hash/place: $(TOP)/3_pdn.odb FORCE
-	$(call content_hash,$< flow/acp/place.tcl flow/common/scan.tcl flow/common/timing.tcl flow/acp/config.mk flow/acp/func.sdc,$(SPINE_WIDTH))
+	$(call content_hash,$< $(TOP)/views/acp_slice_slow.lib flow/acp/place.tcl flow/common/scan.tcl flow/common/timing.tcl flow/acp/config.mk flow/acp/func.sdc,$(SPINE_WIDTH))
 
 $(TOP)/4_place.odb: $(TOP)/hash/place | $(TOP)/3_pdn.odb
 	$(call TOP_STAGE,place,4_place)
@@ -141,16 +143,20 @@ $(TOP)/5_route.odb: $(TOP)/hash/route | $(TOP)/5_cts.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP)/5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# ECO on the routed top, the slice's script with the top's constraints
-TOP_ECO_REROUTE ?= all
+# ECO on the routed top, the slice's script with the top's constraints; the shift constraints
+# are left out, since they can't be read over the functional ones
+TOP_ECO_REROUTE ?= changed
+# hold repaired on the extracted nets too, in ps (route 6: +9.3 at global route, -26 extracted)
+TOP_ECO_HOLD_MARGIN ?= 10
 $(TOP)/hash/eco: $(TOP)/5_route.odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp/shift.sdc,$(SPINE_WIDTH) $(TOP_ECO_REROUTE))
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_ECO_REROUTE) $(TOP_ECO_HOLD_MARGIN))
 
 $(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
 	ECO_REPORTS=$(CURDIR)/$(TOP)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
-	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp/shift.sdc ECO_REROUTE=$(TOP_ECO_REROUTE) \
+	  ECO_SHIFT_SDC= ECO_REROUTE=$(TOP_ECO_REROUTE) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(TOP_RESULTS)/5_eco.odb $@
 

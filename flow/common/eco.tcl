@@ -1,5 +1,6 @@
 # ECO on a routed database, for the misses that only extracted timing shows. The level's flow
-# SDC comes from ECO_FLOW_SDC, its shift SDC from ECO_SHIFT_SDC, and reports go to ECO_REPORTS.
+# SDC comes from ECO_FLOW_SDC, its shift SDC (optional) from ECO_SHIFT_SDC, and reports go to
+# ECO_REPORTS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set reports $::env(ECO_REPORTS)
@@ -13,7 +14,7 @@ file mkdir $reports
 # slice run 3 that left 8,280 V1 enclosure and 5,897 corner-spacing markers.
 proc extracted_timing {sdc odb} {
   set ::clock_tree_built 1
-  read_sdc $sdc
+  if {$sdc ne ""} { read_sdc $sdc }
   set_propagated_clock [all_clocks]
   set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
   file delete -force $spef
@@ -96,12 +97,13 @@ set before [cell_places]
 remove_fillers
 
 # ECO_REROUTE: "all" routes every signal net again; "changed" routes again only the nets of
-# new, resized or moved cells and those that the routing stage's markers name. The slice uses
-# "all": on its run 3, routing again only 130 changed nets beside the kept wires met 597,659
-# markers a third of the way through the router's first pass, with the kept cells locked. The
-# top uses "all" too, for the same reason, though its routing takes most of an hour to repeat.
-# That run extracted in this process first, which rewrote the kept wires (see extracted_timing)
-# and may account for its markers.
+# new, resized or moved cells, of their row neighbours, and those that the routing stage's
+# markers name. On the slice's run 3, "changed" met 597,659 markers a third of the way through
+# the router's first pass, but that run extracted in this process first, which rewrote the kept
+# wires (see extracted_timing). "all" then took the slice's runs 4 and 5 to 948 and 378 markers
+# where the routing stage had left 11, and a detour on one rerouted net cost 243 ps of setup at
+# sign-off (runs/slice_route_5.rst). "changed" took the top's run 6 from 32,562 to 454 markers
+# in 7 passes with no pin-access stop (runs/top_route_6.rst). Both levels use "changed".
 set reroute $::env(ECO_REROUTE)
 if {$reroute ni {all changed}} {
   error "eco: ECO_REROUTE is '$reroute', not all or changed"
@@ -123,6 +125,8 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators > $reports/eco_before_electrical.rpt
+report_checks -path_delay min -group_path_count 40 -format end > $reports/eco_before_hold.rpt
+report_checks -path_delay max -group_path_count 40 -format end > $reports/eco_before_setup.rpt
 set far_sinks [slew_violators]
 
 # Slews over the cells' limit were found on the extracted nets, where the flow's estimates
@@ -132,22 +136,26 @@ set far_sinks [slew_violators]
 # halfway between the driver and those loads.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
 set loads [dict create]
+set db_nets [dict create]
 foreach violator $far_sinks {
   set pin [get_pins [lindex $violator 0]]
-  dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+  set net [get_nets -of_objects $pin]
+  dict lappend loads [get_full_name $net] $pin
+  dict set db_nets [get_full_name $net] [sta::sta_to_db_net $net]
 }
 set count 0
 dict for {net pins} $loads {
   set sx 0
   set sy 0
   foreach pin $pins {
-    set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
     set sx [expr {$sx + [lindex $location 0]}]
     set sy [expr {$sy + [lindex $location 1]}]
   }
   set driver ""
-  foreach iterm [[$block findNet $net] getITerms] {
+  foreach iterm [[dict get $db_nets $net] getITerms] {
     if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getLocation] }
   }
   if {$driver eq ""} { error "eco: no cell drives $net" }
@@ -155,8 +163,20 @@ dict for {net pins} $loads {
   set x [expr {($sx / $n + [lindex $driver 0]) / 2.0 / $dbu}]
   set y [expr {($sy / $n + [lindex $driver 1]) / 2.0 / $dbu}]
   incr count
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+  # The buffer goes in by the database, as the top's row-gate buffers do: at the top's route 6,
+  # insert_buffer -load_pins left 108 of its 122 buffers with an undriven input, and their new
+  # net driven by both the buffer and the old driver (sign-off's structure check).
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco_slew_$count]
+  set output [odb::dbNet_create $block eco_slew_net_$count]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect [dict get $db_nets $net]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
   puts "eco: buffer eco_slew_$count for $n loads of $net at $x $y"
 }
 repair_design -slew_margin 20
@@ -165,17 +185,30 @@ repair_design -slew_margin 20
 # read pointer to the link SRAM's address.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
 
+# Hold on the extracted nets, where the level asks for it (ECO_HOLD_MARGIN in ps): the top's
+# route 6 met hold by 9.3 ps on the global routes and missed it by 26 ps on the extracted nets,
+# at the event steering's skid entries.
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+  report_worst_slack -min
+}
+
 # Shift hold on the scan inputs: the flow's SDC takes scan_in as a false path, so these are
 # repaired here under the shift constraints.
-# Hold is left to the flow, whose repair at global route leaves scan enable free and so
-# covers the shift paths too. Here the hold repair routed its buffers globally and stopped on
+# At the slice, hold is left to the flow (no ECO_HOLD_MARGIN), whose repair at global route
+# leaves scan enable free and so covers the shift paths too. Here the hold repair routed its buffers globally and stopped on
 # congestion (GRT-0232); on placement estimates it put 97 buffers on paths that the extracted
 # nets did not show as failing, and the shift constraints, read on top of the functional
 # ones, do not give the shift mode's own figures.
 # The new cells' nets are not routed yet, so the shift figures here use the parasitics above.
-read_sdc $::env(ECO_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -min
+# The top's shift constraints can't be read over its functional ones (port delays with a
+# reference pin can't be replaced), so a level may leave ECO_SHIFT_SDC empty.
+set shift_sdc [expr {[info exists ::env(ECO_SHIFT_SDC)] ? $::env(ECO_SHIFT_SDC) : ""}]
+if {$shift_sdc ne ""} {
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  report_worst_slack -min
+}
 
 # New and resized cells keep a site free on each side, so that the pins beside them keep an
 # access point for the router (DRT-1231 otherwise; with only the new cells padded, a flop
@@ -310,7 +343,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 
-# after: the shift constraints are still loaded, so the functional figures come from sign-off
-extracted_timing $::env(ECO_SHIFT_SDC) $::env(RESULTS_DIR)/5_eco.odb
+# after, with the constraints already loaded (the shift ones where they were read, so the
+# functional figures then come from sign-off)
+extracted_timing "" $::env(RESULTS_DIR)/5_eco.odb
+report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators > $reports/eco_after_electrical.rpt

@@ -1,0 +1,27 @@
+name,figure,value
+acp_slice,bench_cycles,7210
+acp_slice,bench_events_per_kcycle,1000
+acp_slice,bench_virus_credits_per_kcycle,985
+acp_slice,bench_virus_end_ns,8263
+acp_slice,bench_virus_phase1_credits_per_kcycle,484
+acp_slice,bench_virus_phase1_end_ns,6263
+acp_slice,bench_virus_phase1_records_per_kcycle,410
+acp_slice,bench_virus_phase1_start_ns,5922
+acp_slice,bench_virus_phase2_credits_per_kcycle,985
+acp_slice,bench_virus_phase2_end_ns,8263
+acp_slice,bench_virus_phase2_records_per_kcycle,985
+acp_slice,bench_virus_phase2_start_ns,7263
+acp_slice,bench_virus_records_per_kcycle,985
+acp_slice,bench_virus_start_ns,7263
+acp_slice,cell_area_um2,4589.57
+acp_slice,core_area_um2,14712.1
+acp_slice,die_area_um2,15000
+acp_slice,excepted_endpoints,16
+acp_slice,exceptions,7
+acp_slice,hold_slack_ns,0.015794
+acp_slice,period_ns,1.25
+acp_slice,power_mw,28.1657
+acp_slice,setup_slack_ns,-0.243511
+acp_slice,synth_cells,28409
+acp_slice,timed_endpoints,32332
+acp_slice,wire_length_um,276101
