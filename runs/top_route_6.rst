@@ -163,3 +163,13 @@ Timing, with the final slice's views:
 Layout: router markers at the producer-index array (open routing, 4 of 30
 items), 47 LVS shorts. Passed: lock, placement, size, grid, design,
 crossings, parasitics, corners, coverage, bench, exceptions, sdc.
+
+Verdict: SIGNOFF FAIL, 14 groups passed (lock, placement, size, grid, design,
+crossings, parasitics, corners, coverage, bench, exceptions, sdc, mutants,
+goals); failed: gatesim, equiv, rtl, structure, macros, power, ir, drc (88
+deck markers at the producer-index array: M4 bends and spacing, M5, M6, V4
+and V6 spacing), lvs, slack, clocks, electrical, constrained, levels (the
+run read the slice's ``--only power`` report and a copy of its GDS, which no
+full slice run judged), record (no row for the top: not recorded, as its
+netlist is broken); open: routing. The DRC took 36 minutes of the 45-minute
+run.

@@ -6,7 +6,7 @@ four events to a 128-bit context per queue pair, and merges completion records a
 each. The top (`acp`) holds the event steering, the two merges with the queue-pair-to-CQ map and CQ context, the APB
 registers and the memory BIST of all 19 SRAMs. It is built in ASAP7 at 800 MHz.
 
-The design is not signed off. Both levels now reach GDS and a full `signoff run` in every mode. The slice's fifth run
+The design is not signed off. Both levels now reach GDS and a full `signoff run` in every mode (SIGNOFF FAIL at both). The slice's fifth run
 (runs/slice_route_5.rst) meets IR (0.31%) and hold (+15.8 ps) and passes 22 sign-off groups, among them equivalence,
 gate-level simulation, bench, mutants and coverage; its ECO routed every net again and left 378 markers, 28 shorts and a
 detour that misses setup by 243 ps at SS, so the ECO now routes only changed nets again. The top's sixth run
