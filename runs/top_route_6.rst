@@ -142,8 +142,10 @@ and 304 slice inputs differ), rtl, gate-level simulation (12 of 24 items; the
 bench tests fail on the final netlist), and the power and IR runs, which
 stopped on the workload's failure, so there is no top IR report yet. The
 project's own scan simulation would not build on the same nets (Verilator:
-two drivers on ``eco_slew_net_996589``); the unknowns-after-reset simulation
-passed on both final netlists. The ECO now inserts these buffers by the
+two drivers on ``eco_slew_net_996589``). The unknowns-after-reset
+simulation passed on the RTL; on the two final netlists (Icarus) it had run
+for over 40 minutes without a verdict when this was written, and the memory
+BIST simulation had not started. The ECO now inserts these buffers by the
 database; tried on one net of the routed top (``cq_write_data[19]``, 3 of its
 loads moved), the driver kept its net and the buffer took it; no full run yet.
 
