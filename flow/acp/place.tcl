@@ -49,7 +49,7 @@ proc place_index_array {x0 y0} {
   foreach y [lsort -integer [dict keys $orient]] {
     if {$y >= $first} { set y0 $y; break }
   }
-  set icg [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+  set icg [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
   set cells {}
   for {set r 0} {$r < 256} {incr r} {
     set y [expr {$y0 + $r * $row_height}]
@@ -64,8 +64,10 @@ proc place_index_array {x0 y0} {
       $inst setPlacementStatus FIRM
       lappend cells $inst
     }
-    # The gate drives its row's 16 flops without a tree (flow/acp/pre_cts.tcl), so it is the
-    # next size up from the one that the RTL names.
+    # The gate drives its row's 16 flops over 48 um without a tree (flow/acp/pre_cts.tcl). As
+    # ICGx2 it gave their clock pins 102 ps of slew at TT against the 60 ps limit (top route 6,
+    # about 23 fF); ICGx5 has the same clock pin load and 46 ps into 23 fF in the kit's TT table,
+    # and is 22 sites wide against 19.
     set gate [$block findInst "u_producer_index.g_row\\\[$r\\\].u_row.u_clock_gate.u_icg"]
     if {$gate eq "NULL"} { error "place_index_array: no clock gate for row $r" }
     $gate swapMaster $icg

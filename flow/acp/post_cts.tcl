@@ -99,6 +99,90 @@ dict for {group gates} $groups {
     [expr {$group * 16 + [llength $gates] - 1}] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# Tapped at the nearest leaf, the rows' flops stood behind a leaf buffer, their group buffer and
+# their gate: 0.50 to 0.54 ns at SS against 0.37 to 0.44 for the other clk registers in top route
+# 6, which put the port registers 71 ps apart against the 62.5 ps limit. Each group buffer now
+# moves up the free tree, to the net whose arrival brings the group's flops nearest the mean of
+# the free tree's registers: a level up saves the delay of the buffer that drives the level below.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc driver_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+# mean arrival of the registers on the free tree's leaves, and of the rows' first flops
+proc free_mean {leaves} {
+  set sum 0
+  set count 0
+  foreach leaf $leaves {
+    foreach iterm [[lindex $leaf 0] getITerms] {
+      if {![is_flop_clock $iterm]} continue
+      set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {!$count} { error "no registers on the free leaves of the clk tree" }
+  return [expr {$sum / $count}]
+}
+proc index_mean {} {
+  set block [ord::get_db_block]
+  set sum 0
+  foreach gate $::index_gates {
+    set flop [$block findInst [string map {u_clock_gate.u_icg {q\[0\]$_DFF_P_}} [$gate getName]]]
+    set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $::index_gates]}]
+}
+estimate_parasitics -placement
+set target [free_mean $index_leaves]
+puts [format "producer-index rows on their leaves: flops at %.1f ps, the free registers at %.1f" [index_mean] $target]
+set moves {}
+dict for {group gates} $groups {
+  set buffer [$block findInst clk_index_$group]
+  set leaf [[$buffer findITerm A] getNet]
+  set sum 0
+  foreach gate $gates {
+    set flop [$block findInst [string map {u_clock_gate.u_icg {q\[0\]$_DFF_P_}} [$gate getName]]]
+    if {$flop eq "NULL"} { error "no first flop beside [$gate getName]" }
+    set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]}]
+  }
+  set behind [expr {$sum / [llength $gates] - [driver_arrival [net_driver $leaf]]}]
+  # the leaf and the nets above it, up to the first net driven by a port or a gate
+  set best $leaf
+  set best_error [expr {abs([driver_arrival [net_driver $leaf]] + $behind - $target)}]
+  set net $leaf
+  set level 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set up [net_driver $net]
+    if {$up eq "" || ![string match BUF* [[[$up getInst] getMaster] getName]]} break
+    incr level
+    set error [expr {abs([driver_arrival $up] + $behind - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_level $level
+    }
+  }
+  if {$best ne $leaf} {
+    [$buffer findITerm A] connect $best
+    lappend moves $group
+    puts [format "producer-index group %d: %d levels up, on %s, %.1f ps from the free registers' mean" \
+      $group $best_level [$best getName] $best_error]
+  } else {
+    puts [format "producer-index group %d stays on its leaf, %.1f ps from the free registers' mean" \
+      $group $best_error]
+  }
+}
+estimate_parasitics -placement
+puts [format "producer-index rows: %d groups moved up, their flops at %.1f ps, the free registers at %.1f" \
+  [llength $moves] [index_mean] [free_mean $index_leaves]]
+
 # leaf nets of the free clk register tree, and the mean arrival of all clk registers
 set clock_port [$block findBTerm clk]
 set leaves {}

@@ -66,6 +66,19 @@ if {$role eq "slow"} {
   }
   write_abstract_lef $views/acp_slice.lef
 
+  # In the strip of the pins the abstract's own obstructions follow the slice's routes, which
+  # change with each ECO, and from a routed slice they covered two pins' ends on M4, M3 and M5
+  # (no access point for evt_data[1] at the top, DRT-0073). M1 to M5 are drawn here from the
+  # pins alone instead: closed up to the strip and open in it, as the abstract of a slice before
+  # routing has them (top route 6). The abstract then no longer depends on the routes. Channels
+  # at each pin on M4, with the rest of the strip closed, left pins of the two slices west of
+  # the spine without an access point (clk, crd_data[0]) at one and two spacings.
+  set um [expr {double([$block getDbUnitsPerMicron])}]
+  set height [expr {([$die yMax] - [$die yMin]) / $um}]
+  set closed_rect [format "     RECT  0 0 %g %g ;" [expr {($pin_x - [$die xMin]) / $um}] $height]
+  set drawn [dict create M1 [list $closed_rect] M2 [list $closed_rect] M3 [list $closed_rect] \
+    M4 [list $closed_rect] M5 [list $closed_rect]]
+
   # The abstract also covers each VDD and VSS pair of M7 pins with one M7 obstruction. The global
   # router then counts no M6 track under it, and the top's buses in the bands overflowed at
   # every pair (1,236 overflow for the event bus alone, none without them). The pins
@@ -77,22 +90,55 @@ if {$role eq "slow"} {
   set kept {}
   set in_obstruction 0
   set layer ""
+  set replaced 0
   set dropped 0
+  # The threshold-voltage implant layers' obstructions trace the slice's cells, thousands of
+  # rectangles that change with every ECO, so that the top's database no longer matched the
+  # final slice's abstract (top route 6). Nothing of the top stands inside the slice, so each
+  # such layer is obstructed over the whole outline instead.
+  set outline [format "     RECT  0 0 %g %g ;" \
+    [expr {([$die xMax] - [$die xMin]) / double([$block getDbUnitsPerMicron])}] \
+    [expr {([$die yMax] - [$die yMin]) / double([$block getDbUnitsPerMicron])}]]
+  set implants 0
+  set redrawn {}
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
     if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
     if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
       if {$layer eq "M7"} continue
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set replaced [expr {$tech_layer ne "NULL" && [$tech_layer getType] eq "IMPLANT"}]
+      if {$replaced} {
+        lappend kept $line $outline
+        incr implants
+        continue
+      }
+      if {[dict exists $drawn $layer]} {
+        if {$layer ni $redrawn} {
+          lappend kept $line {*}[dict get $drawn $layer]
+          lappend redrawn $layer
+        }
+        set replaced 1
+        continue
+      }
     }
     if {$in_obstruction && $layer eq "M7" && [regexp {^\s*RECT\s} $line]} {
       incr dropped
       continue
     }
+    if {$in_obstruction && $replaced && [regexp {^\s*RECT\s} $line]} continue
     lappend kept $line
   }
   if {!$dropped} {
     error "no M7 obstruction found in the abstract"
   }
+  if {!$implants} {
+    error "no implant-layer obstruction found in the abstract"
+  }
+  if {[llength $redrawn] != [dict size $drawn]} {
+    error "obstructions on [lsort $redrawn] found in the abstract, expected [lsort [dict keys $drawn]]"
+  }
+  puts "abstract: $implants implant layers obstructed over the outline, [lsort $redrawn] closed up to the pins' strip"
   set file [open $views/acp_slice.lef w]
   puts -nonewline $file [join $kept \n]
   close $file

@@ -338,7 +338,48 @@ if {$reroute eq "all"} {
 unroute $signal_nets
 puts "eco: $reroute: [llength $signal_nets] signal nets routed again"
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router can still stop in pin access (DRT-1231) on a kept cell whose kept wires, or a
+# moved neighbour, leave a pin without an access point (the slice's first run with "changed"
+# stopped on a flop's scan enable). Its cell and the cells within 2 um of it in its row then
+# lose their nets' wires too, and the router starts again; eight such rounds at most.
+proc row_cells_near {inst reach} {
+  set box [$inst getBBox]
+  set cells {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin]} continue
+    if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+      lappend cells $other
+    }
+  }
+  return $cells
+}
+for {set round 1} {1} {incr round} {
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  } message]
+  if {!$failed} break
+  if {$round >= 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error "eco: detailed_route failed in round $round: $message"
+  }
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "eco: no cell $inst_name for pin $pin" }
+  set nets {}
+  foreach cell [row_cells_near $inst [expr {round(2.0 * $dbu)}]] {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  unroute $nets
+  puts "eco: round $round: no access point on $pin; [llength $nets] nets of its cell and row neighbours routed again"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb

@@ -192,7 +192,7 @@ module DFFASRHQNx1_ASAP7_75t_L (
 endmodule
 
 // other clock gates of the kit: the function of ICGx1_ASAP7_75t_R, in another threshold
-// voltage or drive (ICGx2_ASAP7_75t_R: the top's producer-index row gates)
+// voltage or drive (ICGx2_ASAP7_75t_R, and ICGx5_ASAP7_75t_R: the top's producer-index row gates)
 `define ACP_ICG_MODEL(NAME) \
 module NAME (output logic GCLK, input logic ENA, input logic SE, input logic CLK); \
   ICGx1_ASAP7_75t_R u_icg (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK)); \
@@ -201,6 +201,8 @@ endmodule
 `ACP_ICG_MODEL(ICGx1_ASAP7_75t_L)
 
 `ACP_ICG_MODEL(ICGx2_ASAP7_75t_R)
+
+`ACP_ICG_MODEL(ICGx5_ASAP7_75t_R)
 
 module SDFHx1_ASAP7_75t_SL (
   output logic QN,
