@@ -126,14 +126,31 @@ $(SLICE)/5_eco.odb: $(SLICE)/hash/eco | $(SLICE)/5_route.odb
 	ECO_REPORTS=$(CURDIR)/$(SLICE)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp_slice/flow.sdc \
 	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=$(SLICE_ECO_REROUTE) \
 	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(SLICE_ORFS_RESULTS)/5_eco.sdc $(SLICE)/5_eco.sdc
 	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $@
 
-$(SLICE)/hash/final: $(SLICE)/5_eco.odb FORCE
+# A second round on the first one's database, for what its own reroute left: in slice run 6 the
+# first round's rerouted nets left 17 pins over the slew limit at SS (worst 631 ps) and one
+# driver over its capacitance limit, where it had found 64 before its repairs.
+$(SLICE)/hash/eco2: $(SLICE)/5_eco.odb FORCE
+	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc,$(SLICE_ECO_REROUTE))
+
+$(SLICE)/5_eco2.odb: $(SLICE)/hash/eco2 | $(SLICE)/5_eco.odb
+	cp $(SLICE)/5_eco.odb $(SLICE_ORFS_RESULTS)/5_eco1.odb
+	cp $(SLICE)/5_eco.sdc $(SLICE_ORFS_RESULTS)/5_eco1.sdc
+	ECO_REPORTS=$(CURDIR)/$(SLICE)/reports/eco2 ECO_FLOW_SDC=$(CURDIR)/flow/acp_slice/flow.sdc \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=$(SLICE_ECO_REROUTE) \
+	  ECO_INPUT=5_eco1 ECO_MARKERS=$(CURDIR)/$(SLICE)/reports/eco_route_drc.rpt ECO_PREFIX=eco2 \
+	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco2
+	cp $(SLICE_ORFS_RESULTS)/5_eco.sdc $(SLICE)/5_eco2.sdc
+	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $@
+
+$(SLICE)/hash/final: $(SLICE)/5_eco2.odb FORCE
 	$(call content_hash,$< $(SLICE_BACKEND_INPUTS))
 
-$(SLICE)/6_final.odb: $(SLICE)/hash/final | $(SLICE)/5_eco.odb
-	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $(SLICE_ORFS_RESULTS)/5_route.odb
-	cp $(SLICE_ORFS_RESULTS)/5_eco.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
+$(SLICE)/6_final.odb: $(SLICE)/hash/final | $(SLICE)/5_eco2.odb
+	cp $(SLICE)/5_eco2.odb $(SLICE_ORFS_RESULTS)/5_route.odb
+	cp $(SLICE)/5_eco2.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
 	$(SLICE_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(SLICE_BACKEND) do-gds
 	cp $(SLICE_ORFS_RESULTS)/6_final.odb $@
@@ -144,7 +161,7 @@ $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.
 .PHONY: slice-cts slice-route slice-eco slice-final
 slice-cts: $(SLICE)/5_cts.odb
 slice-route: $(SLICE)/5_route.odb
-slice-eco: $(SLICE)/5_eco.odb
+slice-eco: $(SLICE)/5_eco2.odb
 slice-final: $(SLICE)/6_final.odb
 
 # checks of the placed slice, one session a mode

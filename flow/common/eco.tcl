@@ -1,8 +1,16 @@
 # ECO on a routed database, for the misses that only extracted timing shows. The level's flow
 # SDC comes from ECO_FLOW_SDC, its shift SDC (optional) from ECO_SHIFT_SDC, and reports go to
-# ECO_REPORTS.
+# ECO_REPORTS. A second round starts from the first one's database: ECO_INPUT names it (5_route
+# by default), ECO_MARKERS the router's report of the stage before (5_route_drc.rpt), and
+# ECO_PREFIX the names of the cells and nets that it adds (eco).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set eco_input [eco_setting ECO_INPUT 5_route]
+set eco_markers [eco_setting ECO_MARKERS $::env(REPORTS_DIR)/5_route_drc.rpt]
+set eco_prefix [eco_setting ECO_PREFIX eco]
+load_design $eco_input.odb $eco_input.sdc
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
@@ -38,7 +46,7 @@ proc cell_places {} {
 # markers that the routing stage left, from its DRC report; a missing report stops the stage
 # the signal nets that the routing stage's markers name
 proc marker_nets {} {
-  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set file [open $::eco_markers]
   set text [read $file]
   close $file
   set names {}
@@ -50,7 +58,7 @@ proc marker_nets {} {
 
 # as the box of each marker in um
 proc route_markers {} {
-  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  set report $::eco_markers
   if {![file exists $report]} {
     error "eco: no routing report $report"
   }
@@ -119,7 +127,7 @@ global_route -start_incremental
 
 # The functional constraints first. read_sdc adds to what is loaded, so the shift mode's
 # constraints come second, for the hold repair alone.
-extracted_timing $::env(ECO_FLOW_SDC) $::env(RESULTS_DIR)/5_route.odb
+extracted_timing $::env(ECO_FLOW_SDC) $::env(RESULTS_DIR)/$eco_input.odb
 # the stage's SDC for the stages after it, written before the shift constraints join
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
 report_worst_slack -max
@@ -137,11 +145,33 @@ set far_sinks [slew_violators]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# A weak buffer that drives such a net is first swapped for a BUFx4: in slice run 6 the pins
+# that stayed over the limit after both ECO rounds (up to 657 ps) hung on HB1xp67 wire buffers
+# that drove 26 to 29 fF, and a far-load buffer after them left the slew as it was.
+# repair_design sizes on its own estimates (EST-0027) and does not see these nets.
+set upsized [dict create]
+foreach violator $far_sinks {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $violator 0]]]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $upsized [$net getName]]} continue
+    if {![regexp {^(HB[0-9]x|BUFx2_|BUFx2p|BUFx3_)} [[$inst getMaster] getName]]} continue
+    set from [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    dict set upsized [$net getName] $from
+    puts "eco: [$inst getName] from $from to BUFx4_ASAP7_75t_R, for [$net getName]"
+  }
+}
+
 set loads [dict create]
 set db_nets [dict create]
 foreach violator $far_sinks {
   set pin [get_pins [lindex $violator 0]]
   set net [get_nets -of_objects $pin]
+  if {[dict exists $upsized [[sta::sta_to_db_net $net] getName]]} continue
+  # a violating driver pin has no far loads of its own to move
+  if {[get_property $pin direction] ne "input"} continue
   dict lappend loads [get_full_name $net] $pin
   dict set db_nets [get_full_name $net] [sta::sta_to_db_net $net]
 }
@@ -166,8 +196,8 @@ dict for {net pins} $loads {
   # The buffer goes in by the database, as the top's row-gate buffers do: at the top's route 6,
   # insert_buffer -load_pins left 108 of its 122 buffers with an undriven input, and their new
   # net driven by both the buffer and the old driver (sign-off's structure check).
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco_slew_$count]
-  set output [odb::dbNet_create $block eco_slew_net_$count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${eco_prefix}_slew_$count]
+  set output [odb::dbNet_create $block ${eco_prefix}_slew_net_$count]
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     $iterm disconnect
@@ -177,7 +207,7 @@ dict for {net pins} $loads {
   [$buffer findITerm Y] connect $output
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  puts "eco: buffer eco_slew_$count for $n loads of $net at $x $y"
+  puts "eco: buffer ${eco_prefix}_slew_$count for $n loads of $net at $x $y"
 }
 repair_design -slew_margin 20
 
