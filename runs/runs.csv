@@ -21,3 +21,5 @@ top_route_5,2026-12-23,c570cfc,acp,detailed route (2 passes recorded),30.9,,9.3,
 slice_route_4,2026-12-23,b4a9fc8,acp_slice,final (ECO rerouted every net),-193.5,,13.0,0,,4590
 slice_route_5,2026-12-24,ffbe558,acp_slice,final (ECO rerouted every net on kept guides),-243.5,,15.8,0,378,4590
 top_route_6,2026-12-24,ffbe558,acp,final (ECO rerouted changed nets; 108 nets broken),-1.0,,-116.8,0,454,
+slice_route_6,2026-12-24,f664910,acp_slice,final (ECO in two rounds on changed nets),9.2,,15.8,0,0,4591
+top_route_7,2026-12-24,f664910,acp,detailed route (slack at global route; ECO not finished),5.8,,8.9,0,357,

@@ -13,15 +13,15 @@ acp_slice,bench_virus_phase2_records_per_kcycle,985
 acp_slice,bench_virus_phase2_start_ns,7263
 acp_slice,bench_virus_records_per_kcycle,985
 acp_slice,bench_virus_start_ns,7263
-acp_slice,cell_area_um2,4589.57
+acp_slice,cell_area_um2,4590.94
 acp_slice,core_area_um2,14712.1
 acp_slice,die_area_um2,15000
 acp_slice,excepted_endpoints,16
 acp_slice,exceptions,7
-acp_slice,hold_slack_ns,0.015794
+acp_slice,hold_slack_ns,0.015787
 acp_slice,period_ns,1.25
-acp_slice,power_mw,28.1657
-acp_slice,setup_slack_ns,-0.243511
+acp_slice,power_mw,28.1663
+acp_slice,setup_slack_ns,0.009204
 acp_slice,synth_cells,28409
 acp_slice,timed_endpoints,32332
-acp_slice,wire_length_um,276101
+acp_slice,wire_length_um,271411

@@ -6,17 +6,19 @@ four events to a 128-bit context per queue pair, and merges completion records a
 each. The top (`acp`) holds the event steering, the two merges with the queue-pair-to-CQ map and CQ context, the APB
 registers and the memory BIST of all 19 SRAMs. It is built in ASAP7 at 800 MHz.
 
-The design is not signed off. Both levels now reach GDS and a full `signoff run` in every mode (SIGNOFF FAIL at both). The slice's fifth run
-(runs/slice_route_5.rst) meets IR (0.31%) and hold (+15.8 ps) and passes 22 sign-off groups, among them equivalence,
-gate-level simulation, bench, mutants and coverage; its ECO routed every net again and left 378 markers, 28 shorts and a
-detour that misses setup by 243 ps at SS, so the ECO now routes only changed nets again. The top's sixth run
-(runs/top_route_6.rst), built against the slice's views after its tree, routes to 454 markers and, timed with the
-final slice's views, misses setup by 1.0 ps; flat timing across both levels holds hold (+0.2 ps) and balances the
-slices' registers with the top's within 3 ps. Its ECO broke 108 nets while buffering far loads, so its netlist checks,
-gate-level runs, power and IR fail; that insertion is fixed in the flow and not yet run. The RTL is frozen, with one
-change since for a routing report (runs/rtl_freeze.rst).
+The design is not signed off. Both levels reach GDS and a full `signoff run` in every mode (SIGNOFF FAIL at both). The
+slice's sixth run (runs/slice_route_6.rst) routes only changed nets again in a two-round ECO: no router marker, a
+clean DRC deck and LVS, setup +9.2 ps and hold +15.8 ps in every mode and corner, IR 0.31%, and 22 sign-off groups
+passed; its one open sign-off item is electrical (5 pins over the slew limit at SS, worst 576 ps, one driver 0.5 fF
+over its capacitance limit). The top's seventh run (runs/top_route_7.rst) carries the fixes that the sixth run's
+sign-off asked for (producer-index clock gates and tree taps, shift hold in the flow, an abstract that no longer
+depends on the slice's routes) and reached detailed routing (357 markers, setup +5.8 ps and hold +8.9 ps at global
+route); its ECO was still routing, and not converging, when the session's runs ended, so the top's last complete
+sign-off is still the sixth run's (runs/top_route_6.rst): setup -1.0 ps, 108 nets broken by that run's ECO (since
+fixed in the flow), so its netlist checks, gate-level runs, power and IR fail. The RTL is frozen, with one change since
+for a routing report (runs/rtl_freeze.rst).
 
-![top route 6 after global route: four slices (green) around a 150 um spine, the producer-index array (blue) in its middle](runs/top_route_6.png)
+![top route 7 after global route: four slices (green) around a 150 um spine, the producer-index array (blue) in its middle](runs/top_route_7.png)
 
 ## Targets and results
 
@@ -27,17 +29,17 @@ change since for a routing report (runs/rtl_freeze.rst).
 | slice setup at placement, SS | no worse than -62 ps | +176 ps (second grid) | runs/slice_route_2.rst (652f052) |
 | top setup at placement, SS | no worse than -62 ps | -13.6 ps | runs/top_cts_3.rst (784b564) |
 | top setup and hold after the clock tree | met | +0.14 ps, hold +10.0 ps (flow estimate, SS and FF) | runs/top_cts_3.rst (784b564) |
-| slice setup and hold after routing, every mode and corner | met | setup -243.5 ps at SS (func, 143 endpoints) and -191 ps (bist), from a rerouted net's detour (open); hold +15.8 ps | runs/slice_route_5.rst (ffbe558) |
-| slice static IR drop at virus power | 0.4% | 0.31% (2.19 mV, worst rail) at 28.2 mW, fed where the top's M8 crosses M7 | runs/slice_route_5.rst (ffbe558) |
+| slice setup and hold after routing, every mode and corner | met | setup +9.2 ps (func SS), hold +15.8 ps (FF) | runs/slice_route_6.rst (f664910) |
+| slice static IR drop at virus power | 0.4% | 0.31% (2.19 mV, worst rail) at 28.2 mW, fed where the top's M8 crosses M7 | runs/slice_route_6.rst (f664910) |
 | slice utilization, routed | 53% | 62.6% (open); 200 x 100 um would read 47.0% | runs/rtl_freeze.rst |
 | SLVT share of cells | at most 25% | 12.9% in the placed slice, 7.3% in the placed top | `scripts/checks/test_checks.sh` |
 | plain channels | at most 12 um | 2.16 um in the slice | same |
-| slice DRC and LVS | clean | run 5: 5 DRC markers and 28 shorts, in one spot left by the ECO's reroute (open) | runs/slice_route_5.rst |
-| flat timing, both final netlists | met at SS and FF | hold +0.2 ps at FF; setup -244.5 ps at SS, the slice's own miss; slices' registers 1 to 3 ps after the top's at SS | runs/top_route_6.rst |
+| slice DRC and LVS | clean | clean (no deck marker, no short, no router marker) | runs/slice_route_6.rst (f664910) |
+| flat timing, both final netlists | met at SS and FF | hold +0.2 ps at FF; setup -244.5 ps at SS, the slice's run 5 miss; slices' registers 1 to 3 ps after the top's at SS (not run on slice run 6: the top of run 7 has no final netlist) | runs/top_route_6.rst |
 | mutants caught | as the locked limits set | top 27 of 30 (90%), control 100%; slice 29 of 30 (53b7de5) | `signoff run --only mutants` (7d087ae) |
 | line and branch coverage | 90% | 99.3% and 98.4% | `signoff run --only coverage` (7d087ae) |
-| slice pins over the slew limit | none over 320 ps | 67 at SS, worst 861 ps, on the same rerouted nets (open) | runs/slice_route_5.rst |
-| top routing, GDS, sign-off | see doc/spec.rst | GDS written; 454 router markers, 47 shorts; setup -1.0 ps (func SS), shift hold -117 ps; 108 nets broken by the ECO, so equivalence, gate-level runs, power and IR fail (open) | runs/top_route_6.rst (ffbe558) |
+| slice pins over the slew limit | none over 320 ps | 5 at SS, worst 576 ps, on nets the ECO's second round routed again (open) | runs/slice_route_6.rst (f664910) |
+| top routing, GDS, sign-off | see doc/spec.rst | run 6: GDS written; 454 router markers, 47 shorts; setup -1.0 ps (func SS), shift hold -117 ps; 108 nets broken by the ECO, so equivalence, gate-level runs, power and IR fail (open). Run 7: 357 router markers before its ECO, which did not finish | runs/top_route_6.rst (ffbe558), runs/top_route_7.rst (f664910) |
 
 Open items stand in signoff/pending with their figures. Mutants that no test at the ports can catch are listed in
 doc/verification.rst.
