@@ -117,8 +117,20 @@ $(SLICE)/5_route.odb: $(SLICE)/hash/route | $(SLICE)/5_cts.odb
 # ECO_REROUTE: all routes every signal net again, changed only those of edited cells and
 # their neighbours (flow/common/eco.tcl); not yet run on the slice with "changed"
 SLICE_ECO_REROUTE ?= changed
+SLICE_ECO_INPUTS = $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc
+# one round: $(1) its number, $(2) the database before it in $(SLICE), $(3) that database's name
+# among the flow's results, $(4) the router's report of the round before
+slice_eco_round = cp $(SLICE)/$(2).odb $(SLICE_ORFS_RESULTS)/$(3).odb && \
+	cp $(SLICE)/$(2).sdc $(SLICE_ORFS_RESULTS)/$(3).sdc && \
+	ECO_REPORTS=$(CURDIR)/$(SLICE)/reports/eco$(1) ECO_FLOW_SDC=$(CURDIR)/flow/acp_slice/flow.sdc \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=$(SLICE_ECO_REROUTE) \
+	  ECO_INPUT=$(3) ECO_MARKERS=$(CURDIR)/$(4) ECO_PREFIX=eco$(1) \
+	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco$(1) && \
+	cp $(SLICE_ORFS_RESULTS)/5_eco.sdc $(SLICE)/5_eco$(1).sdc && \
+	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $(SLICE)/5_eco$(1).odb
+
 $(SLICE)/hash/eco: $(SLICE)/5_route.odb FORCE
-	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc,$(SLICE_ECO_REROUTE))
+	$(call content_hash,$< $(SLICE_ECO_INPUTS),$(SLICE_ECO_REROUTE))
 
 $(SLICE)/5_eco.odb: $(SLICE)/hash/eco | $(SLICE)/5_route.odb
 	cp $(SLICE)/5_route.odb $(SLICE_ORFS_RESULTS)/5_route.odb
@@ -133,24 +145,25 @@ $(SLICE)/5_eco.odb: $(SLICE)/hash/eco | $(SLICE)/5_route.odb
 # first round's rerouted nets left 17 pins over the slew limit at SS (worst 631 ps) and one
 # driver over its capacitance limit, where it had found 64 before its repairs.
 $(SLICE)/hash/eco2: $(SLICE)/5_eco.odb FORCE
-	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc,$(SLICE_ECO_REROUTE))
+	$(call content_hash,$< $(SLICE_ECO_INPUTS),$(SLICE_ECO_REROUTE))
 
 $(SLICE)/5_eco2.odb: $(SLICE)/hash/eco2 | $(SLICE)/5_eco.odb
-	cp $(SLICE)/5_eco.odb $(SLICE_ORFS_RESULTS)/5_eco1.odb
-	cp $(SLICE)/5_eco.sdc $(SLICE_ORFS_RESULTS)/5_eco1.sdc
-	ECO_REPORTS=$(CURDIR)/$(SLICE)/reports/eco2 ECO_FLOW_SDC=$(CURDIR)/flow/acp_slice/flow.sdc \
-	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=$(SLICE_ECO_REROUTE) \
-	  ECO_INPUT=5_eco1 ECO_MARKERS=$(CURDIR)/$(SLICE)/reports/eco_route_drc.rpt ECO_PREFIX=eco2 \
-	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco2
-	cp $(SLICE_ORFS_RESULTS)/5_eco.sdc $(SLICE)/5_eco2.sdc
-	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $@
+	$(call slice_eco_round,2,5_eco,5_eco1,$(SLICE)/reports/eco_route_drc.rpt)
 
-$(SLICE)/hash/final: $(SLICE)/5_eco2.odb FORCE
+# A third round, for the nets that the second one routed again: in slice run 6 they left 5 pins
+# over the slew limit at SS (worst 576 ps) behind an HB1xp67 wire buffer at 23.5 fF.
+$(SLICE)/hash/eco3: $(SLICE)/5_eco2.odb FORCE
+	$(call content_hash,$< $(SLICE_ECO_INPUTS),$(SLICE_ECO_REROUTE))
+
+$(SLICE)/5_eco3.odb: $(SLICE)/hash/eco3 | $(SLICE)/5_eco2.odb
+	$(call slice_eco_round,3,5_eco2,5_eco2,$(SLICE)/reports/eco2/eco_route_drc.rpt)
+
+$(SLICE)/hash/final: $(SLICE)/5_eco3.odb FORCE
 	$(call content_hash,$< $(SLICE_BACKEND_INPUTS))
 
-$(SLICE)/6_final.odb: $(SLICE)/hash/final | $(SLICE)/5_eco2.odb
-	cp $(SLICE)/5_eco2.odb $(SLICE_ORFS_RESULTS)/5_route.odb
-	cp $(SLICE)/5_eco2.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
+$(SLICE)/6_final.odb: $(SLICE)/hash/final | $(SLICE)/5_eco3.odb
+	cp $(SLICE)/5_eco3.odb $(SLICE_ORFS_RESULTS)/5_route.odb
+	cp $(SLICE)/5_eco3.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
 	$(SLICE_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(SLICE_BACKEND) do-gds
 	cp $(SLICE_ORFS_RESULTS)/6_final.odb $@
@@ -161,7 +174,7 @@ $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.
 .PHONY: slice-cts slice-route slice-eco slice-final
 slice-cts: $(SLICE)/5_cts.odb
 slice-route: $(SLICE)/5_route.odb
-slice-eco: $(SLICE)/5_eco2.odb
+slice-eco: $(SLICE)/5_eco3.odb
 slice-final: $(SLICE)/6_final.odb
 
 # checks of the placed slice, one session a mode

@@ -145,27 +145,35 @@ $(TOP)/5_route.odb: $(TOP)/hash/route | $(TOP)/5_cts.odb
 
 # ECO on the routed top, the slice's script with the top's constraints; the shift constraints
 # are left out, since they can't be read over the functional ones
-TOP_ECO_REROUTE ?= changed
 # hold repaired on the extracted nets too, in ps (route 6: +9.3 at global route, -26 extracted)
 TOP_ECO_HOLD_MARGIN ?= 10
+# Every signal net is routed again: with only the changed ones, run 7's router stopped in pin
+# access (DRT-1231) in its third pass on kept nets, three times, each after 43 minutes of passes.
+# Its passes after the first ones take 2 minutes each on the top, so the ECO routes 21.
+TOP_ECO_REROUTE := all
+TOP_ECO_END_ITERATION ?= 20
 $(TOP)/hash/eco: $(TOP)/5_route.odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_ECO_REROUTE) $(TOP_ECO_HOLD_MARGIN))
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_ECO_REROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_ITERATION))
 
 $(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
 	ECO_REPORTS=$(CURDIR)/$(TOP)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
 	  ECO_SHIFT_SDC= ECO_REROUTE=$(TOP_ECO_REROUTE) \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_END_ITERATION=$(TOP_ECO_END_ITERATION) \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(TOP_RESULTS)/5_eco.sdc $(TOP)/5_eco.sdc
 	cp $(TOP_RESULTS)/5_eco.odb $@
 
-$(TOP)/hash/final: $(TOP)/5_eco.odb $(SLICE_GDS) FORCE
+# The final stage takes the ECO's database; TOP_FINAL_INPUT=5_route takes the routing stage's
+# instead, for a GDS and a sign-off of a top whose ECO has not run.
+TOP_FINAL_INPUT ?= 5_eco
+$(TOP)/hash/final: $(TOP)/$(TOP_FINAL_INPUT).odb $(SLICE_GDS) FORCE
 	$(call content_hash,$< $(SLICE_GDS) $(TOP_BACKEND_INPUTS) flow/acp/pre_final_report.tcl,$(SPINE_WIDTH))
 
-$(TOP)/6_final.odb: $(TOP)/hash/final | $(TOP)/5_eco.odb
-	cp $(TOP_RESULTS)/5_eco.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_eco.sdc $(TOP_RESULTS)/5_route.sdc
+$(TOP)/6_final.odb: $(TOP)/hash/final | $(TOP)/$(TOP_FINAL_INPUT).odb
+	cp $(TOP)/$(TOP_FINAL_INPUT).odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/$(TOP_FINAL_INPUT).sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_BACKEND) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $@

@@ -384,32 +384,42 @@ proc row_cells_near {inst reach} {
   }
   return $cells
 }
-for {set round 1} {1} {incr round} {
-  set failed [catch {
-    tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  } message]
-  if {!$failed} break
-  if {$round >= 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "eco: detailed_route failed in round $round: $message"
-  }
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error "eco: no cell $inst_name for pin $pin" }
-  set nets {}
-  foreach cell [row_cells_near $inst [expr {round(2.0 * $dbu)}]] {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-        lappend nets $net
+# The router's passes, ECO_END_ITERATION where a level sets it, else the flow's. A pin-access
+# stop loses every pass before it, since the router keeps its work in memory until it ends;
+# a first call ended after two passes does not help: on the top's run 7 the second call's two
+# first passes took 20 minutes each and left the markers as they were (9,356), then stopped on
+# the same pin as before.
+proc route_with_retry {end_iteration} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {1} {incr round} {
+    set failed [catch {
+      tee -variable route_log [list detailed_route -output_drc $::reports/eco_route_drc.rpt \
+        -droute_end_iter $end_iteration -verbose 1]
+    } message]
+    if {!$failed} return
+    if {$round >= 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+      error "eco: detailed_route failed in round $round: $message"
+    }
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no cell $inst_name for pin $pin" }
+    set nets {}
+    foreach cell [row_cells_near $inst [expr {round(2.0 * $dbu)}]] {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          lappend nets $net
+        }
       }
     }
+    set nets [lsort -unique $nets]
+    unroute $nets
+    puts "eco: round $round: no access point on $pin; [llength $nets] nets of its cell and row neighbours routed again"
   }
-  set nets [lsort -unique $nets]
-  unroute $nets
-  puts "eco: round $round: no access point on $pin; [llength $nets] nets of its cell and row neighbours routed again"
 }
+route_with_retry [eco_setting ECO_END_ITERATION $::env(DETAILED_ROUTE_END_ITERATION)]
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
