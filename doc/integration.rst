@@ -86,7 +86,7 @@ clock. In functional use ``scan_en`` and ``test_mode`` must be tied to 0.
 Placement and pins
 ------------------
 
-The block's outline is a whole number of 50 um bump pitches (7 by 4), and it
+The block's outline is a whole number of 50 um bump pitches (9 by 4), and it
 must be placed so that its lower left corner lies on a pitch line of the
 chip's bump grid. The block's bumps then sit at x = 25 + 50i and
 y = 25 + 50j in its own frame, with VDD where i + j is even.

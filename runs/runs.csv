@@ -22,4 +22,5 @@ slice_route_4,2026-12-23,b4a9fc8,acp_slice,final (ECO rerouted every net),-193.5
 slice_route_5,2026-12-24,ffbe558,acp_slice,final (ECO rerouted every net on kept guides),-243.5,,15.8,0,378,4590
 top_route_6,2026-12-24,ffbe558,acp,final (ECO rerouted changed nets; 108 nets broken),-1.0,,-116.8,0,454,
 slice_route_6,2026-12-24,f664910,acp_slice,final (ECO in two rounds on changed nets),9.2,,15.8,0,0,4591
-top_route_7,2026-12-24,f664910,acp,detailed route (slack at global route; ECO not finished),5.8,,8.9,0,357,
+top_route_7,2026-12-24,d44ced9,acp,final from the routing stage (ECO not finished),-8.2,,-40.6,0,346,7112
+slice_route_7,2026-12-24,d44ced9,acp_slice,final (ECO in three rounds on changed nets),8.6,,15.3,0,0,4592

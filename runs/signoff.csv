@@ -1,4 +1,31 @@
 name,figure,value
+acp,bench_cycles,7210
+acp,bench_events_per_kcycle,1000
+acp,bench_virus_credits_per_kcycle,985
+acp,bench_virus_end_ns,8263
+acp,bench_virus_phase1_credits_per_kcycle,484
+acp,bench_virus_phase1_end_ns,6263
+acp,bench_virus_phase1_records_per_kcycle,410
+acp,bench_virus_phase1_start_ns,5922
+acp,bench_virus_phase2_credits_per_kcycle,985
+acp,bench_virus_phase2_end_ns,8263
+acp,bench_virus_phase2_records_per_kcycle,985
+acp,bench_virus_phase2_start_ns,7263
+acp,bench_virus_records_per_kcycle,985
+acp,bench_virus_start_ns,7263
+acp,cell_area_um2,7112.39
+acp,core_area_um2,89541.9
+acp,die_area_um2,90014.4
+acp,excepted_endpoints,2284
+acp,exceptions,22
+acp,hold_slack_ns,-0.040604
+acp,max_delays_ns,11.25
+acp,period_ns,1.25
+acp,power_mw,131.332
+acp,setup_slack_ns,-0.008216
+acp,synth_cells,30856
+acp,timed_endpoints,73608
+acp,wire_length_um,538419
 acp_slice,bench_cycles,7210
 acp_slice,bench_events_per_kcycle,1000
 acp_slice,bench_virus_credits_per_kcycle,985
@@ -13,15 +40,15 @@ acp_slice,bench_virus_phase2_records_per_kcycle,985
 acp_slice,bench_virus_phase2_start_ns,7263
 acp_slice,bench_virus_records_per_kcycle,985
 acp_slice,bench_virus_start_ns,7263
-acp_slice,cell_area_um2,4590.94
+acp_slice,cell_area_um2,4591.65
 acp_slice,core_area_um2,14712.1
 acp_slice,die_area_um2,15000
 acp_slice,excepted_endpoints,16
 acp_slice,exceptions,7
-acp_slice,hold_slack_ns,0.015787
+acp_slice,hold_slack_ns,0.015292
 acp_slice,period_ns,1.25
-acp_slice,power_mw,28.1663
-acp_slice,setup_slack_ns,0.009204
+acp_slice,power_mw,28.1662
+acp_slice,setup_slack_ns,0.00864
 acp_slice,synth_cells,28409
 acp_slice,timed_endpoints,32332
-acp_slice,wire_length_um,271411
+acp_slice,wire_length_um,271366

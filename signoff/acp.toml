@@ -87,8 +87,9 @@ names = ["evt_data[0]", "evt_data[1]", "evt_data[2]", "evt_data[3]", "evt_data[4
 reason = "reserved bits of the event word, ignored"
 
 # bumps
-# 16 um pads on a 50 um grid, VDD where column and row add up to an even number. Each pad
-# feeds the two M9 straps of its net that run under it, at three points along the pad.
+# 16 um pads on a 50 um grid, 9 columns and 4 rows over the 450 um die, VDD where column and
+# row add up to an even number. Each pad feeds the two M9 straps of its net that run under it,
+# at three points along the pad.
 [power]
 sources.VDD = [
   ["M9", 22.5, 19], ["M9", 22.5, 25], ["M9", 22.5, 31], ["M9", 32.5, 19], ["M9", 32.5, 25], ["M9", 32.5, 31],
@@ -105,6 +106,10 @@ sources.VDD = [
   ["M9", 272.5, 169], ["M9", 272.5, 175], ["M9", 272.5, 181], ["M9", 282.5, 169], ["M9", 282.5, 175], ["M9", 282.5, 181],
   ["M9", 322.5, 19], ["M9", 322.5, 25], ["M9", 322.5, 31], ["M9", 332.5, 19], ["M9", 332.5, 25], ["M9", 332.5, 31],
   ["M9", 322.5, 119], ["M9", 322.5, 125], ["M9", 322.5, 131], ["M9", 332.5, 119], ["M9", 332.5, 125], ["M9", 332.5, 131],
+  ["M9", 372.5, 69], ["M9", 372.5, 75], ["M9", 372.5, 81], ["M9", 382.5, 69], ["M9", 382.5, 75], ["M9", 382.5, 81],
+  ["M9", 372.5, 169], ["M9", 372.5, 175], ["M9", 372.5, 181], ["M9", 382.5, 169], ["M9", 382.5, 175], ["M9", 382.5, 181],
+  ["M9", 422.5, 19], ["M9", 422.5, 25], ["M9", 422.5, 31], ["M9", 432.5, 19], ["M9", 432.5, 25], ["M9", 432.5, 31],
+  ["M9", 422.5, 119], ["M9", 422.5, 125], ["M9", 422.5, 131], ["M9", 432.5, 119], ["M9", 432.5, 125], ["M9", 432.5, 131],
 ]
 sources.VSS = [
   ["M9", 17.5, 69], ["M9", 17.5, 75], ["M9", 17.5, 81], ["M9", 27.5, 69], ["M9", 27.5, 75], ["M9", 27.5, 81],
@@ -121,4 +126,8 @@ sources.VSS = [
   ["M9", 267.5, 119], ["M9", 267.5, 125], ["M9", 267.5, 131], ["M9", 277.5, 119], ["M9", 277.5, 125], ["M9", 277.5, 131],
   ["M9", 317.5, 69], ["M9", 317.5, 75], ["M9", 317.5, 81], ["M9", 327.5, 69], ["M9", 327.5, 75], ["M9", 327.5, 81],
   ["M9", 317.5, 169], ["M9", 317.5, 175], ["M9", 317.5, 181], ["M9", 327.5, 169], ["M9", 327.5, 175], ["M9", 327.5, 181],
+  ["M9", 367.5, 19], ["M9", 367.5, 25], ["M9", 367.5, 31], ["M9", 377.5, 19], ["M9", 377.5, 25], ["M9", 377.5, 31],
+  ["M9", 367.5, 119], ["M9", 367.5, 125], ["M9", 367.5, 131], ["M9", 377.5, 119], ["M9", 377.5, 125], ["M9", 377.5, 131],
+  ["M9", 417.5, 69], ["M9", 417.5, 75], ["M9", 417.5, 81], ["M9", 427.5, 69], ["M9", 427.5, 75], ["M9", 427.5, 81],
+  ["M9", 417.5, 169], ["M9", 417.5, 175], ["M9", 417.5, 181], ["M9", 427.5, 169], ["M9", 427.5, 175], ["M9", 427.5, 181],
 ]

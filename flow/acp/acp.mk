@@ -149,7 +149,9 @@ $(TOP)/5_route.odb: $(TOP)/hash/route | $(TOP)/5_cts.odb
 TOP_ECO_HOLD_MARGIN ?= 10
 # Every signal net is routed again: with only the changed ones, run 7's router stopped in pin
 # access (DRT-1231) in its third pass on kept nets, three times, each after 43 minutes of passes.
-# Its passes after the first ones take 2 minutes each on the top, so the ECO routes 21.
+# The routing stage's later passes took 2 minutes each, so the ECO routes 21; but on run 7 this
+# ECO's passes took 27 to 12 minutes each and stood at 9,249 markers after five (the routing
+# stage: 586), and it was stopped (runs/top_route_7.rst).
 TOP_ECO_REROUTE := all
 TOP_ECO_END_ITERATION ?= 20
 $(TOP)/hash/eco: $(TOP)/5_route.odb FORCE

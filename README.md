@@ -6,19 +6,18 @@ four events to a 128-bit context per queue pair, and merges completion records a
 each. The top (`acp`) holds the event steering, the two merges with the queue-pair-to-CQ map and CQ context, the APB
 registers and the memory BIST of all 19 SRAMs. It is built in ASAP7 at 800 MHz.
 
-The design is not signed off. Both levels reach GDS and a full `signoff run` in every mode (SIGNOFF FAIL at both). The
-slice's sixth run (runs/slice_route_6.rst) routes only changed nets again in a two-round ECO: no router marker, a
-clean DRC deck and LVS, setup +9.2 ps and hold +15.8 ps in every mode and corner, IR 0.31%, and 22 sign-off groups
-passed; its one open sign-off item is electrical (5 pins over the slew limit at SS, worst 576 ps, one driver 0.5 fF
-over its capacitance limit). The top's seventh run (runs/top_route_7.rst) carries the fixes that the sixth run's
-sign-off asked for (producer-index clock gates and tree taps, shift hold in the flow, an abstract that no longer
-depends on the slice's routes) and reached detailed routing (357 markers, setup +5.8 ps and hold +8.9 ps at global
-route); its ECO was still routing, and not converging, when the session's runs ended, so the top's last complete
-sign-off is still the sixth run's (runs/top_route_6.rst): setup -1.0 ps, 108 nets broken by that run's ECO (since
-fixed in the flow), so its netlist checks, gate-level runs, power and IR fail. The RTL is frozen, with one change since
-for a routing report (runs/rtl_freeze.rst).
+The design is not signed off as a whole. The slice (`acp_slice`) is: its seventh run
+(runs/slice_route_7.rst), routed with a three-round ECO on changed nets, reads SIGNOFF PASS in every mode and corner
+(setup +8.6 ps, hold +15.3 ps, no router or deck marker, LVS clean, no pin over the slew limit, IR 0.31%); its
+utilization, 62.7% against the 53% target, stands apart in signoff/pending. The top (`acp`) of run 7
+(runs/top_route_7.rst) has a GDS and a complete sign-off run in every mode, made from the routing stage's database
+since its ECO did not finish: SIGNOFF OPEN (24 groups passed), with hold -13.5 ps at FF, one output 8.2 ps late at SS, presetn removal
+-40.6 ps in shift, 258 pins over the slew limit, and 346 router markers, 99 deck markers and 47 shorts at the
+producer-index array; its IR (1.68% worst rail against 2%), netlist checks, gate-level runs, clocks and the project's scan,
+unknowns and BIST runs on both final netlists pass. The RTL is frozen, with one change since for a routing report
+(runs/rtl_freeze.rst).
 
-![top route 7 after global route: four slices (green) around a 150 um spine, the producer-index array (blue) in its middle](runs/top_route_7.png)
+![top route 7, final database: four slice abstracts around the 150 um spine, the producer-index array in its middle](runs/top_route_7_final.png)
 
 ## Targets and results
 
@@ -29,17 +28,19 @@ for a routing report (runs/rtl_freeze.rst).
 | slice setup at placement, SS | no worse than -62 ps | +176 ps (second grid) | runs/slice_route_2.rst (652f052) |
 | top setup at placement, SS | no worse than -62 ps | -13.6 ps | runs/top_cts_3.rst (784b564) |
 | top setup and hold after the clock tree | met | +0.14 ps, hold +10.0 ps (flow estimate, SS and FF) | runs/top_cts_3.rst (784b564) |
-| slice setup and hold after routing, every mode and corner | met | setup +9.2 ps (func SS), hold +15.8 ps (FF) | runs/slice_route_6.rst (f664910) |
-| slice static IR drop at virus power | 0.4% | 0.31% (2.19 mV, worst rail) at 28.2 mW, fed where the top's M8 crosses M7 | runs/slice_route_6.rst (f664910) |
-| slice utilization, routed | 53% | 62.6% (open); 200 x 100 um would read 47.0% | runs/rtl_freeze.rst |
-| SLVT share of cells | at most 25% | 12.9% in the placed slice, 7.3% in the placed top | `scripts/checks/test_checks.sh` |
+| slice setup and hold after routing, every mode and corner | met | setup +8.6 ps (func SS), hold +15.3 ps (FF) | runs/slice_route_7.rst (d44ced9) |
+| slice static IR drop at virus power | 0.4% | 0.31% (2.19 mV, worst rail) at 28.2 mW, fed where the top's M8 crosses M7 | runs/slice_route_7.rst (d44ced9) |
+| top static IR drop at virus power | 2.0% | 1.68% (11.8 mV, VSS) at 131.3 mW, 36 bumps | runs/top_route_7.rst |
+| both levels' IR at 1.25 times virus power | 3% | 2.47% (VSS), `make check-ir-sum` | runs/top_route_7.rst |
+| slice utilization, routed | 53% | 62.7% (open); 200 x 100 um would read 47.0% | runs/slice_route_7.rst, runs/rtl_freeze.rst |
+| SLVT share of cells | at most 25% | 11.1% in the final slice, 6.6% in the final top, 10.1% over the chip | runs/top_route_7.rst |
 | plain channels | at most 12 um | 2.16 um in the slice | same |
-| slice DRC and LVS | clean | clean (no deck marker, no short, no router marker) | runs/slice_route_6.rst (f664910) |
-| flat timing, both final netlists | met at SS and FF | hold +0.2 ps at FF; setup -244.5 ps at SS, the slice's run 5 miss; slices' registers 1 to 3 ps after the top's at SS (not run on slice run 6: the top of run 7 has no final netlist) | runs/top_route_6.rst |
+| slice DRC and LVS | clean | clean (no deck marker, no short, no router marker) | runs/slice_route_7.rst (d44ced9) |
+| flat timing, both final netlists | met at SS and FF | setup +6.6 ps at SS; hold -13.5 ps at FF (open, the top's credit-merge entries); slices' registers 22 to 33 ps after the top's at SS | runs/top_route_7.rst |
 | mutants caught | as the locked limits set | top 27 of 30 (90%), control 100%; slice 29 of 30 (53b7de5) | `signoff run --only mutants` (7d087ae) |
 | line and branch coverage | 90% | 99.3% and 98.4% | `signoff run --only coverage` (7d087ae) |
-| slice pins over the slew limit | none over 320 ps | 5 at SS, worst 576 ps, on nets the ECO's second round routed again (open) | runs/slice_route_6.rst (f664910) |
-| top routing, GDS, sign-off | see doc/spec.rst | run 6: GDS written; 454 router markers, 47 shorts; setup -1.0 ps (func SS), shift hold -117 ps; 108 nets broken by the ECO, so equivalence, gate-level runs, power and IR fail (open). Run 7: 357 router markers before its ECO, which did not finish | runs/top_route_6.rst (ffbe558), runs/top_route_7.rst (f664910) |
+| slice pins over the slew limit | none over 320 ps | none (third ECO round) | runs/slice_route_7.rst (d44ced9) |
+| top routing, GDS, sign-off | see doc/spec.rst | run 7, final from the routing stage: GDS written; 346 router markers, 99 deck markers, 47 shorts at the producer-index array; hold -13.5 ps (FF), output setup -8.2 ps (SS), presetn removal -40.6 ps (shift), 258 slew pins (open); ECO not finished | runs/top_route_7.rst |
 
 Open items stand in signoff/pending with their figures. Mutants that no test at the ports can catch are listed in
 doc/verification.rst.
@@ -55,7 +56,8 @@ also needs OpenROAD-flow-scripts (in /opt/orfs), OpenROAD, OpenSTA, Yosys, Veril
 - `bash .ci/run` is the test command that CI runs. It checks the lock, design, bench, mutants and coverage of both
   levels, runs the model tests, takes the slice through global placement and checks its floorplan, and runs the early
   sign-off checks of both levels.
-- `make slice-final` builds the slice to GDS, `make top-route` routes the top and `make top-final` makes its GDS,
+- `make slice-final` builds the slice to GDS, `make top-route` routes the top and `make top-final` makes its GDS
+  (`TOP_FINAL_INPUT=5_route` makes it from the routing stage's database, without the ECO),
   `make model` runs the Murphi models, and `make own-checks` and `make gate-sims` run the project's own layout
   checks (SLVT share, utilization, channels, flat timing with the insertion delay of both levels, the summed IR drop)
   and gate-level simulations. `make signoff` builds every level from a clean checkout and runs all of these with
