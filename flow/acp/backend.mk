@@ -14,7 +14,15 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/acp/post_cts.tcl
 # Most of the top's scan hops sit 10 to 20 ps above zero hold slack at FF; a 20 ps margin ran
 # the repair out of buffers, so the routed ECO takes what 10 ps leaves.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# The output cpl_data[12] read +5.8 ps at global route in top route 7 and -8.2 ps extracted; the
+# repairs keep 15 ps on setup for the wires that extraction adds.
+export SETUP_SLACK_MARGIN     = 15
+# repair_design keeps margins too: in top route 7, inverters driving the slices' BIST inputs
+# across the spine read 353 ps at global route and 440 ps extracted (limit 320). On that
+# database, repair_design with these margins made them INVx5 at 219 ps (386 buffers, 249 cells
+# resized in all).
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
 
 # routing, signals up to M7
 export SKIP_INCREMENTAL_REPAIR = 0

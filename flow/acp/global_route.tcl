@@ -31,7 +31,15 @@ global_route -start_incremental
 detailed_placement
 route_again congestion_post_repair_timing.rpt
 
+# Hold buffers load the nets that they split; electrical repair again, with its margins.
 estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+route_again congestion_post_repair_design_2.rpt
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_electrical.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \

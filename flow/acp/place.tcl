@@ -113,6 +113,55 @@ proc index_read_logic {array} {
   }
   return [dict keys $seen]
 }
+# The array's read selects come from 32 registers of the completion merge, each reaching 256
+# and-or gates spread over the whole array (a low select in every group and column, a high one
+# in every column of its group), and its 8 write address registers reach the rows' enable
+# decode. Synthesis buffers them into trees of fanout 10 without knowing where the gates stand:
+# in top route 7, 449 select nets each spanned about 100 um of the array (38.7 mm of
+# half-perimeter in all), rooted at these registers on the array's west edge (x 223 to 229 um,
+# y 113 to 126 um), where 200 of the routing stage's 357 markers lay. Those buffers go here,
+# before global placement, so that repair_design after it buffers each net by location.
+proc index_select_buffers {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set front {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "u_completion_merge.index_read_\[lh\]*" $name]
+        && ![string match "u_completion_merge.index_write_address*" $name]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+    }
+  }
+  if {[llength $front] != 40} { error "index_select_buffers: [llength $front] select and address registers, 40 expected" }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name] || [string match HB* $name]} {
+          lappend buffers [$inst getName]
+        } elseif {![string match INV* $name]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $buffers]
+}
+set select_buffers [index_select_buffers]
+# remove_buffers with no instance strips every buffer of the design
+if {[llength $select_buffers] == 0} { error "index_select_buffers: no buffer found on the selects" }
+remove_buffers {*}[lmap name $select_buffers {get_cells $name}]
+puts "producer-index selects and write address: [llength $select_buffers] synthesis buffers removed"
+
 set read_logic [index_read_logic $array_cells]
 puts "producer-index read logic: [llength $read_logic] cells padded"
 set_placement_padding -instances [lmap inst $read_logic {get_cells [$inst getName]}] -left 3 -right 3
