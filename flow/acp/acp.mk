@@ -167,9 +167,28 @@ $(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
 	cp $(TOP_RESULTS)/5_eco.sdc $(TOP)/5_eco.sdc
 	cp $(TOP_RESULTS)/5_eco.odb $@
 
-# The final stage takes the ECO's database; TOP_FINAL_INPUT=5_route takes the routing stage's
-# instead, for a GDS and a sign-off of a top whose ECO has not run.
-TOP_FINAL_INPUT ?= 5_eco
+# Hold ECO by threshold voltage on the routed top (flow/common/hold_vt.tcl): no cell moves and
+# no wire changes. Hold to reach and setup to keep in ps, slew to keep at a swapped output in ps.
+TOP_HOLD_VT_INPUT ?= 5_route
+TOP_HOLD_VT_MARGIN ?= 3
+TOP_HOLD_VT_SETUP_MARGIN ?= 5
+TOP_HOLD_VT_SLEW_LIMIT ?= 300
+$(TOP)/hash/hold: $(TOP)/$(TOP_HOLD_VT_INPUT).odb FORCE
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/hold_vt.tcl flow/common/hold_vt_check.tcl flow/common/extracted.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_HOLD_VT_INPUT) $(TOP_HOLD_VT_MARGIN) $(TOP_HOLD_VT_SETUP_MARGIN) $(TOP_HOLD_VT_SLEW_LIMIT))
+
+$(TOP)/5_hold.odb: $(TOP)/hash/hold | $(TOP)/$(TOP_HOLD_VT_INPUT).odb
+	cp $(TOP)/$(TOP_HOLD_VT_INPUT).odb $(TOP_RESULTS)/$(TOP_HOLD_VT_INPUT).odb
+	cp $(TOP)/$(TOP_HOLD_VT_INPUT).sdc $(TOP_RESULTS)/$(TOP_HOLD_VT_INPUT).sdc
+	HOLD_VT_INPUT=$(TOP_HOLD_VT_INPUT) HOLD_VT_FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
+	  HOLD_VT_REPORTS=$(CURDIR)/$(TOP)/reports HOLD_VT_MARGIN=$(TOP_HOLD_VT_MARGIN) \
+	  HOLD_VT_SETUP_MARGIN=$(TOP_HOLD_VT_SETUP_MARGIN) HOLD_VT_SLEW_LIMIT=$(TOP_HOLD_VT_SLEW_LIMIT) \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_vt.tcl RUN_LOG_NAME_STEM=5_hold
+	cp $(TOP_RESULTS)/5_hold.sdc $(TOP)/5_hold.sdc
+	cp $(TOP_RESULTS)/5_hold.odb $@
+
+# The final stage takes the hold ECO's database; TOP_FINAL_INPUT=5_route takes the routing
+# stage's, and TOP_FINAL_INPUT=5_eco the routed ECO's (make top-eco).
+TOP_FINAL_INPUT ?= 5_hold
 $(TOP)/hash/final: $(TOP)/$(TOP_FINAL_INPUT).odb $(SLICE_GDS) FORCE
 	$(call content_hash,$< $(SLICE_GDS) $(TOP_BACKEND_INPUTS) flow/acp/pre_final_report.tcl,$(SPINE_WIDTH))
 
@@ -181,8 +200,9 @@ $(TOP)/6_final.odb: $(TOP)/hash/final | $(TOP)/$(TOP_FINAL_INPUT).odb
 	cp $(TOP_RESULTS)/6_final.odb $@
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP)/
 
-.PHONY: top-cts top-route top-eco top-final
+.PHONY: top-cts top-route top-eco top-hold top-final
 top-cts: $(TOP)/5_cts.odb
+top-hold: $(TOP)/5_hold.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb

@@ -14,25 +14,7 @@ load_design $eco_input.odb $eco_input.sdc
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
-# extract_parasitics alone leaves the timer on wire-load models (EST-0027): on the slice's run 3
-# the ECO read +334 ps of setup and no slew over the limit where sign-off read -2.2 ps and 38
-# pins. The extracted nets go through a SPEF into every corner, as in the flow's final report.
-# The extraction runs on a written database in a process of its own (flow/common/extract.tcl):
-# run in this process, it rewrites the wires of the database that this stage writes, and on
-# slice run 3 that left 8,280 V1 enclosure and 5,897 corner-spacing markers.
-proc extracted_timing {sdc odb} {
-  set ::clock_tree_built 1
-  if {$sdc ne ""} { read_sdc $sdc }
-  set_propagated_clock [all_clocks]
-  set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
-  file delete -force $spef
-  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash \
-    $::env(PROJECT_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
-  if {![file exists $spef]} { error "eco: no SPEF from the extraction of $odb" }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source $::env(PROJECT_ROOT)/flow/common/extracted.tcl
 
 # each cell's place and master, to find what the repairs added or changed
 proc cell_places {} {
@@ -127,7 +109,8 @@ global_route -start_incremental
 
 # The functional constraints first. read_sdc adds to what is loaded, so the shift mode's
 # constraints come second, for the hold repair alone.
-extracted_timing $::env(ECO_FLOW_SDC) $::env(RESULTS_DIR)/$eco_input.odb
+extracted_timing $::env(ECO_FLOW_SDC) $::env(RESULTS_DIR)/$eco_input.odb \
+  $::env(RESULTS_DIR)/5_eco_extracted.spef
 # the stage's SDC for the stages after it, written before the shift constraints join
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
 report_worst_slack -max
@@ -426,7 +409,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 
 # after, with the constraints already loaded (the shift ones where they were read, so the
 # functional figures then come from sign-off)
-extracted_timing "" $::env(RESULTS_DIR)/5_eco.odb
+extracted_timing "" $::env(RESULTS_DIR)/5_eco.odb $::env(RESULTS_DIR)/5_eco_extracted.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators > $reports/eco_after_electrical.rpt

@@ -1,0 +1,19 @@
+# Timing on extracted nets, for the ECO stages (flow/common/eco.tcl, flow/common/hold_vt.tcl).
+# extract_parasitics alone leaves the timer on wire-load models (EST-0027): on the slice's run 3
+# the ECO read +334 ps of setup and no slew over the limit where sign-off read -2.2 ps and 38
+# pins. The extracted nets go through a SPEF into every corner, as in the flow's final report.
+# The extraction runs on a written database in a process of its own (flow/common/extract.tcl):
+# run in this process, it rewrites the wires of the database that the stage writes, and on
+# slice run 3 that left 8,280 V1 enclosure and 5,897 corner-spacing markers.
+proc extracted_timing {sdc odb spef} {
+  set ::clock_tree_built 1
+  if {$sdc ne ""} { read_sdc $sdc }
+  set_propagated_clock [all_clocks]
+  file delete -force $spef
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash \
+    $::env(PROJECT_ROOT)/flow/common/extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef]} { error "no SPEF from the extraction of $odb" }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}

@@ -56,8 +56,10 @@ also needs OpenROAD-flow-scripts (in /opt/orfs), OpenROAD, OpenSTA, Yosys, Veril
 - `bash .ci/run` is the test command that CI runs. It checks the lock, design, bench, mutants and coverage of both
   levels, runs the model tests, takes the slice through global placement and checks its floorplan, and runs the early
   sign-off checks of both levels.
-- `make slice-final` builds the slice to GDS, `make top-route` routes the top and `make top-final` makes its GDS
-  (`TOP_FINAL_INPUT=5_route` makes it from the routing stage's database, without the ECO),
+- `make slice-final` builds the slice to GDS, `make top-route` routes the top, `make top-hold` repairs hold on its
+  extracted nets by threshold-voltage swaps alone (no cell moves, no wire changes), and `make top-final` makes its GDS
+  from that (`TOP_FINAL_INPUT=5_route` makes it from the routing stage's database, `TOP_FINAL_INPUT=5_eco` from the
+  routed ECO of `make top-eco`),
   `make model` runs the Murphi models, and `make own-checks` and `make gate-sims` run the project's own layout
   checks (SLVT share, utilization, channels, flat timing with the insertion delay of both levels, the summed IR drop)
   and gate-level simulations. `make signoff` builds every level from a clean checkout and runs all of these with
