@@ -60,22 +60,6 @@ proc route_markers {} {
   return $markers
 }
 
-# Pins over the slew limit, from report_check_types on the extracted nets, as {pin slew} pairs.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set found {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
-      lappend found [list $pin $slew]
-    } elseif {[regexp {VIOLATED} $line]} {
-      error "eco: unparsed slew report line: $line"
-    }
-  }
-  return $found
-}
-
 # before
 set before [cell_places]
 

@@ -1,4 +1,4 @@
-# Timing on extracted nets, for the ECO stages (flow/common/eco.tcl, flow/common/hold_vt.tcl).
+# Timing on extracted nets and its slew violators, for the ECO stages (flow/common/eco.tcl, flow/common/hold_vt.tcl).
 # extract_parasitics alone leaves the timer on wire-load models (EST-0027): on the slice's run 3
 # the ECO read +334 ps of setup and no slew over the limit where sign-off read -2.2 ps and 38
 # pins. The extracted nets go through a SPEF into every corner, as in the flow's final report.
@@ -16,4 +16,20 @@ proc extracted_timing {sdc odb spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# Pins over the slew limit, from report_check_types on the extracted nets, as {pin slew} pairs.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend found [list $pin $slew]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  return $found
 }

@@ -1,5 +1,6 @@
-# Hold ECO on a routed database by threshold voltage alone: on the extracted nets, cells on the
-# data paths of hold misses become their next slower twin (SLVT to LVT, LVT to RVT). The kit's
+# Hold and slew ECO on a routed database by threshold voltage alone: on the extracted nets, the
+# drivers of pins over the slew limit become their next faster twin (RVT to LVT, LVT to SLVT),
+# then cells on the data paths of hold misses their next slower one (SLVT to LVT, LVT to RVT). The kit's
 # twins share every pin and obstruction shape and differ only in the implant layer, so no cell
 # moves and no wire changes, and the router does not run. The top's routed ECO could not serve:
 # with changed nets only, the router stopped in pin access (DRT-1231) on kept flops, and with
@@ -32,10 +33,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 40 -format end > $reports/hold_vt_before.rpt
 
-# the next slower twin of a master, or "" where there is none
-proc slower_twin {master} {
+# the next slower twin of a master (or the next faster), or "" where there is none
+proc slower_twin {master {order {SL L L R R {}}}} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} { return "" }
-  set next [dict get {SL L L R R {}} $vt]
+  set next [dict get $order $vt]
   if {$next eq ""} { return "" }
   set cells [get_lib_cells -quiet */$stem$next]
   if {[llength $cells] == 0} { return "" }
@@ -64,6 +65,44 @@ proc worst_output_slew {inst} {
 }
 
 set swaps {}
+
+# Slew first: on top route 8's routed database, four pins read 320.4 to 329 ps against the 320 ps
+# limit, behind INVx4 RVT drivers. A driver goes one step faster where hold stays above the
+# margin, or where it stood, at every endpoint.
+set tried [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set violators [slew_violators]
+  if {[llength $violators] == 0} break
+  set progress 0
+  foreach violator $violators {
+    set pin_name [lindex $violator 0]
+    if {[llength [get_pins -quiet $pin_name]] == 0} continue
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      if {[get_property $driver is_port]} continue
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set from [get_property $inst ref_name]
+      set to [slower_twin $from {R L L SL SL {}}]
+      if {$to eq ""} continue
+      set slew_before [get_property [get_pins $pin_name] slew_max]
+      set hold_before [worst_slack -min]
+      replace_cell $inst [lindex [get_lib_cells */$to] 0]
+      if {[get_property [get_pins $pin_name] slew_max] >= $slew_before
+          || [worst_slack -min] < min($hold_before, $margin)} {
+        replace_cell $inst [lindex [get_lib_cells */$from] 0]
+        continue
+      }
+      lappend swaps [list $name $from $to]
+      incr progress
+    }
+  }
+  puts "hold_vt: slew round $round: [llength $violators] pins over the limit, $progress swaps"
+  if {$progress == 0} break
+}
+
 set tried [dict create]
 for {set round 1} {$round <= 30} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
