@@ -47,4 +47,75 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 $block setCoreArea $die_core
 
+# M5 pins off the M5 straps
+# The floorplan spreads the APB, clock, reset and test pins evenly on M5 tracks of the north and
+# south edges, blind to the grid. In top route 8, eight of them stood on a strap's tracks and
+# the router left a short or a spacing marker between each and the strap's end (its only
+# markers but three). A pin whose box, widened by 0.072 um, meets a strap moves to the nearest
+# track clear of the straps and two tracks from every other pin.
+proc clear_m5_pins {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set pitch [$layer getPitch]
+  set clear [ord::microns_to_dbu 0.072]
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box getDY] < [$die dy] / 2} continue
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  if {[llength $straps] == 0} { error "clear_m5_pins: no M5 strap found" }
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend pins [list [$bterm getName] [$box xMin] [$box xMax] [$box yMin]]
+      }
+    }
+  }
+  set centres [dict create]
+  foreach pin $pins {
+    lassign $pin name x1 x2
+    dict set centres $name [expr {($x1 + $x2) / 2}]
+  }
+  set moved 0
+  foreach pin $pins {
+    lassign $pin name x1 x2 y1
+    set half [expr {($x2 - $x1) / 2}]
+    set centre [expr {($x1 + $x2) / 2}]
+    set found ""
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+      set x [expr {$centre + $step * $pitch}]
+      set free 1
+      foreach strap $straps {
+        lassign $strap s1 s2
+        if {$x + $half + $clear > $s1 && $x - $half - $clear < $s2} { set free 0; break }
+      }
+      if {$free && $step != 0} {
+        dict for {other other_x} $centres {
+          if {$other ne $name && abs($other_x - $x) < 2 * $pitch} { set free 0; break }
+        }
+      }
+      if {$free} { set found $x; break }
+    }
+    if {$found eq ""} { error "clear_m5_pins: no free track near $name" }
+    if {$found == $centre} continue
+    set edge_y [expr {$y1 > [$die dy] / 2 ? [$die yMax] : [$die yMin]}]
+    place_pin -pin_name $name -layer M5 \
+      -location [list [ord::dbu_to_microns $found] [ord::dbu_to_microns $edge_y]] \
+      -pin_size {0.024 0.4} -force_to_die_boundary
+    dict set centres $name $found
+    incr moved
+    puts "M5 pin $name from [ord::dbu_to_microns $centre] to [ord::dbu_to_microns $found] um"
+  }
+  puts "M5 pins: $moved of [llength $pins] moved off the straps"
+}
+clear_m5_pins
+
 write_db $build/3_pdn.odb
