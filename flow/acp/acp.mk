@@ -173,8 +173,10 @@ TOP_HOLD_VT_INPUT ?= 5_route
 TOP_HOLD_VT_MARGIN ?= 3
 TOP_HOLD_VT_SETUP_MARGIN ?= 5
 TOP_HOLD_VT_SLEW_LIMIT ?= 300
+# paths from input ports: sign-off read them 9.4 ps worse than the stage in top route 8
+TOP_HOLD_VT_PORT_MARGIN ?= 15
 $(TOP)/hash/hold: $(TOP)/$(TOP_HOLD_VT_INPUT).odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/hold_vt.tcl flow/common/hold_vt_check.tcl flow/common/extracted.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_HOLD_VT_INPUT) $(TOP_HOLD_VT_MARGIN) $(TOP_HOLD_VT_SETUP_MARGIN) $(TOP_HOLD_VT_SLEW_LIMIT))
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/hold_vt.tcl flow/common/hold_vt_check.tcl flow/common/extracted.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_HOLD_VT_INPUT) $(TOP_HOLD_VT_MARGIN) $(TOP_HOLD_VT_SETUP_MARGIN) $(TOP_HOLD_VT_SLEW_LIMIT) $(TOP_HOLD_VT_PORT_MARGIN))
 
 $(TOP)/5_hold.odb: $(TOP)/hash/hold | $(TOP)/$(TOP_HOLD_VT_INPUT).odb
 	cp $(TOP)/$(TOP_HOLD_VT_INPUT).odb $(TOP_RESULTS)/$(TOP_HOLD_VT_INPUT).odb
@@ -182,6 +184,7 @@ $(TOP)/5_hold.odb: $(TOP)/hash/hold | $(TOP)/$(TOP_HOLD_VT_INPUT).odb
 	HOLD_VT_INPUT=$(TOP_HOLD_VT_INPUT) HOLD_VT_FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
 	  HOLD_VT_REPORTS=$(CURDIR)/$(TOP)/reports HOLD_VT_MARGIN=$(TOP_HOLD_VT_MARGIN) \
 	  HOLD_VT_SETUP_MARGIN=$(TOP_HOLD_VT_SETUP_MARGIN) HOLD_VT_SLEW_LIMIT=$(TOP_HOLD_VT_SLEW_LIMIT) \
+	  HOLD_VT_PORT_MARGIN=$(TOP_HOLD_VT_PORT_MARGIN) \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_vt.tcl RUN_LOG_NAME_STEM=5_hold
 	cp $(TOP_RESULTS)/5_hold.sdc $(TOP)/5_hold.sdc
 	cp $(TOP_RESULTS)/5_hold.odb $@

@@ -11,17 +11,23 @@
 # SDC, whose hold checks include the shift mode's from the scan inputs and resets),
 # HOLD_VT_REPORTS, HOLD_VT_MARGIN (hold slack to reach, ps), HOLD_VT_SETUP_MARGIN (setup slack
 # that a swap must leave at the cell's pins, ps), HOLD_VT_SLEW_LIMIT (the slew that a swap must
-# leave at the cell's output, ps).
+# leave at the cell's output, ps), HOLD_VT_PORT_MARGIN (hold slack to reach on paths from input
+# ports, ps).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_ROOT)/flow/common/extracted.tcl
 foreach name {HOLD_VT_INPUT HOLD_VT_FLOW_SDC HOLD_VT_REPORTS HOLD_VT_MARGIN HOLD_VT_SETUP_MARGIN
-              HOLD_VT_SLEW_LIMIT} {
+              HOLD_VT_SLEW_LIMIT HOLD_VT_PORT_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "hold_vt: $name is not set" }
 }
 set input $::env(HOLD_VT_INPUT)
 set margin $::env(HOLD_VT_MARGIN)
 set setup_margin $::env(HOLD_VT_SETUP_MARGIN)
 set slew_limit $::env(HOLD_VT_SLEW_LIMIT)
+# Paths from input ports take their own margin. Their input delays follow a register's clock
+# arrival (at_mean_arrival), which sign-off picks nearest the fast corner's mean, one corner
+# loaded, and this session nearest both corners' means: in top route 8 sign-off read the
+# input-port hold paths at FF 9.4 ps worse than this stage did (-8.8 ps against +0.57 ps).
+set port_margin $::env(HOLD_VT_PORT_MARGIN)
 set reports $::env(HOLD_VT_REPORTS)
 file mkdir $reports
 
@@ -105,7 +111,8 @@ for {set round 1} {$round <= 3} {incr round} {
 
 set tried [dict create]
 for {set round 1} {$round <= 30} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+  set ends [find_timing_paths -path_delay min -slack_max [expr {max($margin, $port_margin)}] \
+    -group_path_count 100000 \
     -endpoint_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} break
   # Paths are read out first, since a swap frees the timer's path ends.
@@ -125,16 +132,20 @@ for {set round 1} {$round <= 30} {incr round} {
     }
     # the launching register too, where the path starts on one
     set start [get_property [lindex $points 0] pin]
-    if {![get_property $start is_port]} { lappend cells [get_full_name [get_cells -of_objects $start]] }
+    set target $port_margin
+    if {![get_property $start is_port]} {
+      lappend cells [get_full_name [get_cells -of_objects $start]]
+      set target $margin
+    }
     # and last the capturing register, whose own hold time changes with its threshold
-    lappend work [list [get_full_name $endpoint] \
+    lappend work [list [get_full_name $endpoint] $target \
       [concat [lreverse $cells] [list [get_full_name [get_cells -of_objects $endpoint]]]]]
   }
   set progress 0
   foreach item $work {
-    lassign $item endpoint_name cells
+    lassign $item endpoint_name target cells
     set endpoint [get_pins $endpoint_name]
-    if {[get_property $endpoint slack_min] >= $margin} continue
+    if {[get_property $endpoint slack_min] >= $target} continue
     foreach name $cells {
       set inst [get_cells $name]
       if {[dict exists $tried $name]} continue
@@ -149,7 +160,7 @@ for {set round 1} {$round <= 30} {incr round} {
       replace_cell $inst [lindex [get_lib_cells */$to] 0]
       set after [get_property $endpoint slack_min]
       if {$after <= $before || [cell_worst_slack $inst slack_max] < $setup_margin
-          || [cell_worst_slack $inst slack_min "direction == input"] < min($inputs_before, $margin)
+          || [cell_worst_slack $inst slack_min "direction == input"] < min($inputs_before, $target)
           || [worst_output_slew $inst] > $slew_limit} {
         replace_cell $inst [lindex [get_lib_cells */$from] 0]
         continue
@@ -158,10 +169,10 @@ for {set round 1} {$round <= 30} {incr round} {
       dict unset tried $name
       lappend swaps [list $name $from $to]
       incr progress
-      if {$after >= $margin} break
+      if {$after >= $target} break
     }
   }
-  puts "hold_vt: round $round: [llength $ends] endpoints under $margin ps, $progress swaps"
+  puts "hold_vt: round $round: [llength $ends] endpoints under $margin ps ($port_margin ps from ports), $progress swaps"
   if {$progress == 0} break
 }
 
