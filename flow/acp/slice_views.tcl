@@ -73,11 +73,19 @@ if {$role eq "slow"} {
   # routing has them (top route 6). The abstract then no longer depends on the routes. Channels
   # at each pin on M4, with the rest of the strip closed, left pins of the two slices west of
   # the spine without an access point (clk, crd_data[0]) at one and two spacings.
+  # Open on every layer, though, the strip let the top's router run wires along it: in top route
+  # 8, M5 wires of the broadcast register bus ran up to 71 um inside the west slices' strip (x
+  # 149.76 to 150 um), over the slice's own wires there, and sign-off's LVS of the merged GDS
+  # found 11 shorts among such nets (cq_write_data[20], [25], [28] and [30] among them) that the
+  # top's router, seeing only the abstract, could not. The pins are all on M4 and the top reaches
+  # them along M4 from the east, so only M4 stays open in the strip; M1, M2, M3 and M5 are closed
+  # over the whole outline.
   set um [expr {double([$block getDbUnitsPerMicron])}]
   set height [expr {([$die yMax] - [$die yMin]) / $um}]
   set closed_rect [format "     RECT  0 0 %g %g ;" [expr {($pin_x - [$die xMin]) / $um}] $height]
-  set drawn [dict create M1 [list $closed_rect] M2 [list $closed_rect] M3 [list $closed_rect] \
-    M4 [list $closed_rect] M5 [list $closed_rect]]
+  set full_rect [format "     RECT  0 0 %g %g ;" [expr {([$die xMax] - [$die xMin]) / $um}] $height]
+  set drawn [dict create M1 [list $full_rect] M2 [list $full_rect] M3 [list $full_rect] \
+    M4 [list $closed_rect] M5 [list $full_rect]]
 
   # The abstract also covers each VDD and VSS pair of M7 pins with one M7 obstruction. The global
   # router then counts no M6 track under it, and the top's buses in the bands overflowed at
