@@ -855,11 +855,14 @@ pins, and its via stacks down to every M2 rail closed the tracks by which the
 event bus leaves the pins: the router's last markers, and the DRC and LVS
 faults, all lay there (runs/slice_route_2.rst).
 
-The slice's abstract, as the top sees it, closes M1 to M5 with one obstruction
-each, from the west edge up to the signal pins, so that the top's router uses
-no gap between the slice's wires, which would move whenever the slice is
-routed again. The top reaches the pins from the east. M6 is open only in the
-three bands, and M7 only between the slice's supply pins.
+The slice's abstract, as the top sees it, closes M1, M2, M3 and M5 over the
+whole slice and M4 from the west edge up to the signal pins, with one
+obstruction each, so that the top's router uses no gap between the slice's
+wires, which would move whenever the slice is routed again, and runs no wire
+along the 0.24 um strip of the pins, where the slice's own wires lie (open on
+every layer there, it let the top's M5 wires short to them in top route 8).
+The top reaches the pins, all on M4, along M4 from the east. M6 is open only in
+the three bands, and M7 only between the slice's supply pins.
 
 Each bump is a 16 um square pad and feeds the M9 straps that lie under it. The
 M8 straps repeat with a period that divides 100 um, the slice height, so they

@@ -25,3 +25,4 @@ slice_route_6,2026-12-24,f664910,acp_slice,final (ECO in two rounds on changed n
 top_route_7,2026-12-24,d44ced9,acp,final from the routing stage (ECO not finished),-8.2,,-40.6,0,346,7112
 slice_route_7,2026-12-24,d44ced9,acp_slice,final (ECO in three rounds on changed nets),8.6,,15.3,0,0,4592
 top_route_8,2026-12-24,4e5c41d,acp,final (threshold-voltage ECO for hold and slew; no reroute),15.0,,-8.9,0,13,7108
+top_route_9,2026-12-24,68370ab,acp,final (threshold-voltage ECO for hold and slew; no reroute),33.9,,-1.3,0,9,7195
