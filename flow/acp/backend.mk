@@ -14,6 +14,9 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/acp/post_cts.tcl
 # Most of the top's scan hops sit 10 to 20 ps above zero hold slack at FF; a 20 ps margin ran
 # the repair out of buffers, so the routed ECO takes what 10 ps leaves.
 export HOLD_SLACK_MARGIN      = 10
+# At global route the margin is 20 ps: estimates there read hold 10 to 17 ps better than the
+# extracted routed nets (flow/acp/global_route.tcl).
+export GRT_HOLD_SLACK_MARGIN  = 20
 # The output cpl_data[12] read +5.8 ps at global route in top route 7 and -8.2 ps extracted; the
 # repairs keep 15 ps on setup for the wires that extraction adds.
 export SETUP_SLACK_MARGIN     = 15
@@ -26,9 +29,10 @@ export CAP_MARGIN             = 20
 
 # routing, signals up to M7
 export SKIP_INCREMENTAL_REPAIR = 0
-# Routing ends after 6 passes, since the top's first pass alone ran for most of an hour on six
-# threads; the markers left then stand until the ECO stage routes their nets again.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Routing ends after 20 passes at most. Top route 9 stopped after 7 (then at 6) with 9 markers
+# left, its last two passes at 9 each; passes after the third take a few minutes at the top, where
+# the first alone took most of an hour.
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_REPORT_METRICS     = 1
 export PRE_FINAL_REPORT_TCL    = $(PROJECT_ROOT)/flow/acp/pre_final_report.tcl
 export GDS_ALLOW_EMPTY         = fakeram.*

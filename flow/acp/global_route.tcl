@@ -17,6 +17,13 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+# The port delays follow registers' clock arrivals (at_mean_arrival, and the fast-corner offset
+# of flow/acp/flow.sdc); the tree stage chose them on placement's estimates. They are chosen
+# again on the global routes' before the repairs, and the nets timed again for the SDC's loads.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
 # repairs on global-route parasitics
@@ -26,6 +33,12 @@ detailed_placement
 route_again congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
+# Hold is repaired here to a larger margin than after the tree. In top route 9 the worst hold
+# slack at FF went from +9.1 ps on the global routes' estimates (margin 10 ps) to -3.2 ps on the
+# extracted routed nets; on the path from evt_data[28] the estimates put 74 ps between the
+# reference register's clock and the data at the flop, the extracted nets 57 ps (port net 33
+# against 19 ps, the hold buffer 26 against 21 ps).
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement

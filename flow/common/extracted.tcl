@@ -5,9 +5,11 @@
 # The extraction runs on a written database in a process of its own (flow/common/extract.tcl):
 # run in this process, it rewrites the wires of the database that the stage writes, and on
 # slice run 3 that left 8,280 V1 enclosure and 5,897 corner-spacing markers.
+# The SDC is read between two readings of the SPEF, as sign-off does: its port delays follow
+# registers' clock arrivals (at_mean_arrival), which are then those of the extracted nets, and
+# the second reading times the SDC's port loads again.
 proc extracted_timing {sdc odb spef} {
   set ::clock_tree_built 1
-  if {$sdc ne ""} { read_sdc $sdc }
   set_propagated_clock [all_clocks]
   file delete -force $spef
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_splash \
@@ -15,6 +17,13 @@ proc extracted_timing {sdc odb spef} {
   if {![file exists $spef]} { error "no SPEF from the extraction of $odb" }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
+  }
+  if {$sdc ne ""} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
   }
 }
 

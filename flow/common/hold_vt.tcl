@@ -24,9 +24,12 @@ set margin $::env(HOLD_VT_MARGIN)
 set setup_margin $::env(HOLD_VT_SETUP_MARGIN)
 set slew_limit $::env(HOLD_VT_SLEW_LIMIT)
 # Paths from input ports take their own margin. Their input delays follow a register's clock
-# arrival (at_mean_arrival), which sign-off picks nearest the fast corner's mean, one corner
-# loaded, and this session nearest both corners' means: in top route 8 sign-off read the
-# input-port hold paths at FF 9.4 ps worse than this stage did (-8.8 ps against +0.57 ps).
+# arrival (at_mean_arrival): in top route 8 sign-off read the input-port hold paths at FF 9.4 ps
+# worse than this stage did (-8.8 ps against +0.57 ps), and in route 9 10 ps worse, since the
+# stage read the SDC before the SPEF and chose the register on unloaded nets. The SDC is now read
+# on the extracted nets (flow/common/extracted.tcl), and the top's flow SDC moves its min port
+# delays to the fast corner's mean (flow/acp/flow.sdc); on route 9's database the two readings
+# then differed by 0.7 ps on that path. The port margin stays for what is left.
 set port_margin $::env(HOLD_VT_PORT_MARGIN)
 set reports $::env(HOLD_VT_REPORTS)
 file mkdir $reports
