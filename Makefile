@@ -117,7 +117,7 @@ $(SLICE)/5_route.odb: $(SLICE)/hash/route | $(SLICE)/5_cts.odb
 # ECO_REROUTE: all routes every signal net again, changed only those of edited cells and
 # their neighbours (flow/common/eco.tcl); not yet run on the slice with "changed"
 SLICE_ECO_REROUTE ?= changed
-SLICE_ECO_INPUTS = $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc
+SLICE_ECO_INPUTS = $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extracted.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc
 # one round: $(1) its number, $(2) the database before it in $(SLICE), $(3) that database's name
 # among the flow's results, $(4) the router's report of the round before
 slice_eco_round = cp $(SLICE)/$(2).odb $(SLICE_ORFS_RESULTS)/$(3).odb && \

@@ -155,7 +155,7 @@ TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_REROUTE := all
 TOP_ECO_END_ITERATION ?= 20
 $(TOP)/hash/eco: $(TOP)/5_route.odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_ECO_REROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_ITERATION))
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extracted.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_ECO_REROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_ITERATION))
 
 $(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
 	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
