@@ -14,9 +14,10 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/acp/post_cts.tcl
 # Most of the top's scan hops sit 10 to 20 ps above zero hold slack at FF; a 20 ps margin ran
 # the repair out of buffers, so the routed ECO takes what 10 ps leaves.
 export HOLD_SLACK_MARGIN      = 10
-# At global route the margin is 20 ps: estimates there read hold 10 to 17 ps better than the
-# extracted routed nets (flow/acp/global_route.tcl).
-export GRT_HOLD_SLACK_MARGIN  = 20
+# At global route, paths from input ports take 10 ps more, since the estimates there read hold
+# up to 17 ps better than the extracted routed nets, and the threshold-voltage ECO can't slow a
+# port path whose cells are already RVT (flow/acp/global_route.tcl).
+export GRT_PORT_HOLD_MARGIN   = 10
 # The output cpl_data[12] read +5.8 ps at global route in top route 7 and -8.2 ps extracted; the
 # repairs keep 15 ps on setup for the wires that extraction adds.
 export SETUP_SLACK_MARGIN     = 15

@@ -34,12 +34,17 @@ proc fast_mean_offset {clock} {
   return $offset
 }
 
+#
+# ::port_hold_margin (ps, 0 unless set) moves the min delays of the inputs further, so that a
+# repair takes paths from input ports with that much more hold margin than the rest
+# (flow/acp/global_route.tcl sets it for its repairs).
+set extra [expr {[info exists ::port_hold_margin] ? $::port_hold_margin : 0}]
 set offset [fast_mean_offset clk]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min [expr {-$offset}] [get_ports {evt_valid evt_data[*] cpl_ready crd_ready}]
-set_input_delay {*}$outside -min [expr {-$offset}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] rst_n}]
+set_input_delay {*}$outside -min [expr {-$offset - $extra}] [get_ports {evt_valid evt_data[*] cpl_ready crd_ready}]
+set_input_delay {*}$outside -min [expr {-$offset - $extra}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] rst_n}]
 set_output_delay {*}$outside -min $offset [get_ports {evt_ready cpl_valid cpl_data[*] crd_valid crd_data[*]}]
 set offset [fast_mean_offset pclk]
 set outside [at_mean_arrival pclk]
-set_input_delay {*}$outside -min [expr {-$offset}] [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*] scan_in[19] presetn}]
+set_input_delay {*}$outside -min [expr {-$offset - $extra}] [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*] scan_in[19] presetn}]
 set_output_delay {*}$outside -min $offset [get_ports {apb_rdata[*] apb_ready apb_slverr}]

@@ -20,7 +20,18 @@ estimate_parasitics -global_routing
 # The port delays follow registers' clock arrivals (at_mean_arrival, and the fast-corner offset
 # of flow/acp/flow.sdc); the tree stage chose them on placement's estimates. They are chosen
 # again on the global routes' before the repairs, and the nets timed again for the SDC's loads.
+#
+# Paths from input ports are repaired with GRT_PORT_HOLD_MARGIN more hold margin than the rest
+# (::port_hold_margin in flow/acp/flow.sdc). In top route 9 the worst hold slack at FF went from
+# +9.1 ps on the global routes' estimates to -3.2 ps on the extracted routed nets; the
+# threshold-voltage ECO mended the rest, but on the path from evt_data[28] every cell was
+# already the slowest twin: there the estimates put 74 ps between the reference register's clock
+# and the data at the flop, the extracted nets 57 ps (port net 33 against 19 ps, the hold buffer
+# 26 against 21 ps), and sign-off read -1.3 ps. A margin of 20 ps on every path (route 10's first
+# global route) found 12,240 endpoints under it and stopped at the buffer limit (RSZ-0060) after
+# 8,305 buffers.
 set ::clock_tree_built 1
+set ::port_hold_margin $::env(GRT_PORT_HOLD_MARGIN)
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -33,12 +44,6 @@ detailed_placement
 route_again congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-# Hold is repaired here to a larger margin than after the tree. In top route 9 the worst hold
-# slack at FF went from +9.1 ps on the global routes' estimates (margin 10 ps) to -3.2 ps on the
-# extracted routed nets; on the path from evt_data[28] the estimates put 74 ps between the
-# reference register's clock and the data at the flop, the extracted nets 57 ps (port net 33
-# against 19 ps, the hold buffer 26 against 21 ps).
-set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
@@ -51,6 +56,10 @@ global_route -start_incremental
 detailed_placement
 route_again congestion_post_repair_design_2.rpt
 
+# the written SDC and the reports without the port margin
+unset ::port_hold_margin
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_electrical.rpt
 report_worst_slack -max
