@@ -26,3 +26,4 @@ top_route_7,2026-12-24,d44ced9,acp,final from the routing stage (ECO not finishe
 slice_route_7,2026-12-24,d44ced9,acp_slice,final (ECO in three rounds on changed nets),8.6,,15.3,0,0,4592
 top_route_8,2026-12-24,4e5c41d,acp,final (threshold-voltage ECO for hold and slew; no reroute),15.0,,-8.9,0,13,7108
 top_route_9,2026-12-24,68370ab,acp,final (threshold-voltage ECO for hold and slew; no reroute),33.9,,-1.3,0,9,7195
+top_route_10,2026-12-25,9f98b72,acp,final (threshold-voltage ECO for hold and slew; no reroute),33.4,,3.0,0,0,7203

@@ -13,19 +13,19 @@ acp,bench_virus_phase2_records_per_kcycle,985
 acp,bench_virus_phase2_start_ns,7263
 acp,bench_virus_records_per_kcycle,985
 acp,bench_virus_start_ns,7263
-acp,cell_area_um2,7195.11
+acp,cell_area_um2,7203.35
 acp,core_area_um2,89541.9
 acp,die_area_um2,90014.4
 acp,excepted_endpoints,2284
 acp,exceptions,22
-acp,hold_slack_ns,-0.00133
+acp,hold_slack_ns,0.003017
 acp,max_delays_ns,11.25
 acp,period_ns,1.25
-acp,power_mw,131.341
-acp,setup_slack_ns,0.033855
+acp,power_mw,131.349
+acp,setup_slack_ns,0.033404
 acp,synth_cells,30856
 acp,timed_endpoints,73608
-acp,wire_length_um,485016
+acp,wire_length_um,485406
 acp_slice,bench_cycles,7210
 acp_slice,bench_events_per_kcycle,1000
 acp_slice,bench_virus_credits_per_kcycle,985
