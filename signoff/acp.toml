@@ -26,6 +26,13 @@ sdc = ["flow/acp/shift.sdc"]
 name = "bist"
 sdc = ["flow/acp/func.sdc", "flow/acp/bist.sdc"]
 
+# The design's bench already holds its twelve runs, so BIST on a faulty SRAM runs apart.
+# tests/cases/bist_fault expects fail bit 7, which this SRAM sets.
+[[extra_bench]]
+top = "acp_tb"
+files = ["tb/acp_tb.sv"]
+plusargs = ["+test=bist_fault +sram_stuck=u_slice1.u_context_pipeline.u_bank1 +sram_stuck_bit=93"]
+
 [[macro]]
 name = "fakeram_256x128"
 

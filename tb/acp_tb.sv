@@ -1,3 +1,10 @@
+// the kit's fakeram models cannot hold a bit stuck, so the gate-level SRAM
+// models stand in for them
+`include "models/gls_sram.sv"
+`include "models/fakeram_256x128.sv"
+`include "models/fakeram7_256x32.sv"
+`include "models/fakeram_256x64.sv"
+
 module acp_tb;
 
   timeunit 1ns;
@@ -30,6 +37,7 @@ module acp_tb;
   localparam logic [7:0] AP_POLL = 8'h14;
   localparam logic [7:0] AP_PRESET = 8'h15;
   localparam logic [7:0] AP_IDLE = 8'h16;
+  localparam logic [7:0] AP_FAULT_OFF = 8'h17;
 
   localparam logic [3:0] CHECK_NONE = 4'd0;
   localparam logic [3:0] CHECK_EXACT = 4'd1;
@@ -943,6 +951,10 @@ module acp_tb;
         AP_POLL: poll(32'(a), b, int'(data[15:0]));
         AP_PRESET: preset(int'(a));
         AP_IDLE: repeat (int'(a)) @(negedge pclk);
+        AP_FAULT_OFF: begin
+          sram_fault::stuck_on = 1'b0;
+          $display("sram model: stuck bits released at %0.3f ns", $realtime);
+        end
         default: begin
           error($sformatf("unknown apb operation %02h", op));
           return;

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+package sram_fault;
+  bit stuck_on = 1'b1;
+endpackage
+
 module gls_sram #(
   parameter int BITS = 64
 ) (
@@ -20,7 +24,8 @@ module gls_sram #(
   bit spoiled = 1'b0;
 
   // fault injection: +sram_stuck=NAME +sram_stuck_bit=N holds bit N at 1 in every
-  // instance whose path contains NAME, escapes and blanks removed
+  // instance whose path contains NAME, escapes and blanks removed. A bench
+  // removes the fault at run time by clearing sram_fault::stuck_on.
   initial begin
     stuck_mask = '0;
     $sformat(raw, "%m");
@@ -46,7 +51,7 @@ module gls_sram #(
     end else if (we_in === 1'b0) begin
       rd_out <= #0.05 (ce_in === 1'b1 && !$isunknown(addr_in)) ? memory[addr_in] : 'x;
     end else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
-      memory[addr_in] <= wd_in | stuck_mask;
+      memory[addr_in] <= wd_in | (sram_fault::stuck_on ? stuck_mask : '0);
       rd_out <= #0.05 memory[addr_in];
     end else begin
       if (!spoiled) $display("sram model: %s written with ce %b, we %b, address %h at %0.3f ns", path, ce_in, we_in, addr_in, $realtime);
