@@ -6,7 +6,9 @@ import sys
 
 import odb
 
-UTILIZATION_MAX_PCT = 53.0
+OUTLINE_UM = (200.0, 100.0)
+UTILIZATION_TARGET_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 SLVT_MAX_PCT = 25.0
 EMPTY_CHANNEL_MAX_UM = 12.0
 HALO_UM = 2.0
@@ -89,14 +91,17 @@ insts = list(block.getInsts())
 cells = [inst for inst in insts if is_cell(inst) and not is_filler(inst)]
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
+outline = (die.dx() / dbu, die.dy() / dbu)
+check("outline", outline == OUTLINE_UM, f"{outline[0]:g} x {outline[1]:g} um, wants {OUTLINE_UM[0]:g} x {OUTLINE_UM[1]:g}")
+
 # utilization: cells, taps and SRAMs over the core
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
 core_area = core.dx() * core.dy()
 utilization = 100.0 * (cell_area + macro_area) / core_area
-check("utilization", utilization <= UTILIZATION_MAX_PCT,
+check("utilization", abs(utilization - UTILIZATION_TARGET_PCT) <= UTILIZATION_TOLERANCE_PCT,
       f"{utilization:.1f}% (cells {cell_area / dbu**2:.0f} um2, SRAMs {macro_area / dbu**2:.0f} um2, "
-      f"core {core_area / dbu**2:.0f} um2), at most {UTILIZATION_MAX_PCT}%")
+      f"core {core_area / dbu**2:.0f} um2), target {UTILIZATION_TARGET_PCT}% +/- {UTILIZATION_TOLERANCE_PCT}")
 
 logic = [inst for inst in cells if inst.getMaster().getType() != "CORE_WELLTAP"]
 slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_SL"))

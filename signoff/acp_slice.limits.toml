@@ -25,3 +25,10 @@ uncertainty_ns = [0.008, 0.035]
 [power]
 workload = "test=virus"
 macro_mw = { fakeram_256x128 = 2.5, fakeram7_256x32 = 1.0 }
+
+# outline, fixed at RTL freeze: 200 x 100 um, four by two bump pitches, the whole-pitch
+# outline whose routed utilization comes nearest the specification's 53%
+[[goal]]
+figure = "die_area_um2"
+min = 20000
+max = 20000

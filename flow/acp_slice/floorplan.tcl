@@ -16,11 +16,13 @@ link_design acp_slice
 read_sdc $::env(PROJECT_ROOT)/flow/acp_slice/func.sdc
 
 # outline
-# The slice is 150 x 100 um, three by two bump pitches. The core keeps two
-# rows and ten sites clear of the die edge.
+# The slice is 200 x 100 um, four by two bump pitches: the whole-pitch outline
+# whose routed utilization comes nearest the specification's 53% (47%; the
+# 150 x 100 um outline read 62.7%). The core keeps two rows and ten sites clear
+# of the die edge.
 initialize_floorplan -site asap7sc7p5t \
-  -die_area {0 0 150 100} \
-  -core_area {0.540 0.540 149.418 99.360}
+  -die_area {0 0 200 100} \
+  -core_area {0.540 0.540 199.418 99.360}
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -46,15 +48,18 @@ proc find_macro {master path} {
 # that uses them. Band widths follow the registers each band holds: about
 # 2,000 in the filing and batch logic, 700 of the context datapath beside the
 # banks (its batch payload settles east, near its source and its FIFOs), and
-# the ports take the remaining 30 um.
+# the ports take the rest. Of the 50 um that the 200 um outline adds, the
+# filing band, the densest and most congested region of the 150 um slice
+# (runs/slice_route_7.rst), takes 24 um, the port band 20 um and the context
+# datapath, which the 150 um slice left half empty, 6 um.
 set bank0 [find_macro fakeram_256x128 u_context_pipeline.u_bank0.u_ram]
 set bank1 [find_macro fakeram_256x128 u_context_pipeline.u_bank1.u_ram]
 set event [find_macro fakeram_256x128 u_event_ram.u_ram]
 set link [find_macro fakeram7_256x32 u_link_ram.u_ram]
 set sram_width [expr {[[$bank0 getMaster] getWidth] / double($dbu)}]
-set pipeline_width 22.0
+set pipeline_width 28.0
 set back_to_back 2.16
-set filing_width 36.0
+set filing_width 60.0
 
 set x $core_left
 place_macro -macro_name [$bank0 getName] -location [list $x $core_bottom] -orientation MY

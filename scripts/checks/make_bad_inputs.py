@@ -47,6 +47,15 @@ elif mode == "thin":
         odb.dbInst.destroy(inst)
     print(f"{len(logic[::3])} of {len(logic)} logic cells removed")
 
+# the core narrowed until cells, taps and SRAMs fill 53% of it
+elif mode == "fit":
+    core = block.getCoreArea()
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
+    width = int(used / 0.53 / core.dy())
+    block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMin() + width, core.yMax()))
+    print(f"core narrowed from {core.dx()} to {width} dbu")
+
 else:
     sys.exit(f"unknown mode {mode}")
 
