@@ -21,3 +21,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_paths_by_module $build/reports/4_congestion_modules.rpt 5000
+
+# buses over the slices
+# The event bus crosses the west slices and the completion and credit buses the east ones, on
+# M6 with no repeater possible inside a slice. The worst path of each, with the slew at the far
+# end of the bus wire, against the port budgets of the SDC.
+report_checks -from [get_ports {evt_valid evt_data*}] -path_delay max -fields {slew cap} -digits 1
+report_checks -to [get_ports {cpl_valid cpl_data*}] -path_delay max -fields {slew cap} -digits 1
+report_checks -to [get_ports {crd_valid crd_data*}] -path_delay max -fields {slew cap} -digits 1
+report_check_types -max_slew -max_capacitance

@@ -25,11 +25,16 @@ read_sdc $::env(PROJECT_ROOT)/flow/acp/func.sdc
 # tracks (0.012 um + n x 0.048 um), and 100 um is no whole number of those pitches, so at 100 um
 # every pin of the upper slices lay a third of a pitch off the top's tracks (DRT-0418 on all of
 # them) and the first routing pass met tens of thousands of markers.
-set spine_west 150
-set spine_east [expr {150 + $::env(SPINE_WIDTH)}]
-set die_width [expr {$spine_east + 150}]
+# The slices' width and height come from their abstract (200 x 100 um, four by two bump
+# pitches), so the die is two slices and the spine wide: 200 + 150 + 200 = 550 um.
+set slice_master [[ord::get_db] findMaster acp_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set spine_west $slice_width
+set spine_east [expr {$spine_west + $::env(SPINE_WIDTH)}]
+set die_width [expr {$spine_east + $slice_width}]
 set upper_y 100.032
-set die_height [expr {$upper_y + 100}]
+set die_height [expr {$upper_y + $slice_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0.54 $die_width [expr {$die_height - 0.5}]] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -104,7 +109,6 @@ proc bus {name high} {
 # The event bus enters on the west die edge and the completion and credit buses leave on the
 # east one, on M6 in the three bands that each slice keeps free, so they cross the slices. The
 # bands are read from the gaps between the full-width M6 obstructions of the slice's abstract.
-set slice_master [[ord::get_db] findMaster acp_slice]
 set slice_width [$slice_master getWidth]
 set floors {}
 foreach box [$slice_master getObstructions] {

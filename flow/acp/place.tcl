@@ -80,8 +80,10 @@ proc place_index_array {x0 y0} {
   return $cells
 }
 
-# The block stood at x 210 to 270 and y 75 to 150 um; the array is 48.2 x 69.1 um.
-set array_cells [place_index_array 216 78]
+# The block stood 60 to 120 um into the spine and at y 75 to 150 um; the array is 48.2 x 69.1 um
+# and starts 66 um east of the spine's west edge (the west slices' width).
+set array_cells [place_index_array \
+  [expr {[ord::dbu_to_microns [[[ord::get_db] findMaster acp_slice] getWidth]] + 66}] 78]
 
 # The read logic behind the array's flops, the and-or trees of the 16 bits, gathered at the
 # middle rows of the array, where 5 x 5 um bins held 95 to 106% of their area in cells at
@@ -174,7 +176,8 @@ set_placement_padding -instances [lmap inst $read_logic {get_cells [$inst getNam
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set spine [odb::dbRegion_create $block spine]
-odb::dbBox_create $spine [ord::microns_to_dbu 150] [$core yMin] [ord::microns_to_dbu [expr {150 + $::env(SPINE_WIDTH)}]] [$core yMax]
+set spine_west [[[ord::get_db] findMaster acp_slice] getWidth]
+odb::dbBox_create $spine $spine_west [$core yMin] [expr {$spine_west + [ord::microns_to_dbu $::env(SPINE_WIDTH)]}] [$core yMax]
 set members [odb::dbGroup_create $spine spine]
 set in_array [dict create]
 foreach inst $array_cells { dict set in_array $inst 1 }
