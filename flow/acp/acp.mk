@@ -63,7 +63,7 @@ SLICE_VIEWS = PROJECT_ROOT=$(CURDIR) SLICE_PLACED=$(CURDIR)/$(SLICE_VIEW_DB) VIE
 $(TOP)/hash/views: $(SLICE_VIEW_DB) FORCE
 	$(call content_hash,$< flow/acp/slice_views.tcl flow/acp_slice/func.sdc flow/acp_slice/config.mk)
 
-$(TOP)/views/acp_slice.lef: $(TOP)/hash/views | $(SLICE_VIEW_DB)
+$(TOP)/views/acp_slice.lef $(TOP)/views/acp_slice_slow.latency &: $(TOP)/hash/views | $(SLICE_VIEW_DB)
 	$(call SLICE_VIEWS,WC,slow)
 	$(call SLICE_VIEWS,TC,typical)
 	$(call SLICE_VIEWS,BC,fast)
@@ -123,7 +123,7 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/acp/base
 TOP_BACKEND_INPUTS = flow/acp/backend.mk flow/acp/config.mk flow/acp/flow.sdc flow/acp/func.sdc
 
 $(TOP)/hash/cts: $(TOP)/4_place.odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/acp/pre_cts.tcl flow/acp/post_cts.tcl,$(SPINE_WIDTH))
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) $(TOP)/views/acp_slice_slow.latency flow/common/pre_cts.tcl flow/acp/pre_cts.tcl flow/acp/post_cts.tcl flow/acp/hold_classes.tcl,$(SPINE_WIDTH))
 
 $(TOP)/5_cts.odb: $(TOP)/hash/cts | $(TOP)/4_place.odb
 	mkdir -p $(TOP_RESULTS)
@@ -209,3 +209,18 @@ top-hold: $(TOP)/5_hold.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb
+
+# sign-off's bump list (the [power] sources in signoff/acp.toml), written from the top's die by
+# scripts/bumps.py; check-bumps fails where the committed list is not the one that the die gives
+.PHONY: bumps check-bumps
+# The die is read from the top's floorplan as it stands; these targets don't rebuild it.
+BUMPS_DB ?= $(TOP)/2_floorplan.odb
+bumps:
+	openroad -python -exit scripts/bumps.py $(BUMPS_DB) signoff/acp.toml
+
+check-bumps:
+	@mkdir -p $(TOP)/reports
+	cp signoff/acp.toml $(TOP)/reports/bumps.toml
+	openroad -python -exit scripts/bumps.py $(BUMPS_DB) $(TOP)/reports/bumps.toml
+	@if diff signoff/acp.toml $(TOP)/reports/bumps.toml; then echo "check-bumps: pass"; \
+	  else echo "check-bumps: FAIL, signoff/acp.toml holds another bump list than the die gives (make bumps)"; exit 1; fi

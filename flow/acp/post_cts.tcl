@@ -221,18 +221,21 @@ foreach iterm $::macro_clock_pins {
 # slice trunk
 # The slices' clock pins are fed by a trunk of their own: a driver at the clock port, one in the
 # spine's centre and one towards each pair of slices. A chain of small buffers at the port then
-# delays whichever of the two trees is early, until the slices' registers, behind the insertion
-# delay of the slice's timing model, meet the top's registers.
+# delays whichever of the two trees is early, until the slices' port registers, behind the
+# latency that the slow view's session measured (flow/acp/slice_views.tcl), meet the top's
+# registers.
 set model [lsearch -inline -glob $::env(SLOW_LIB_FILES) *acp_slice_slow.lib]
-set file [open $model]
+set latency_file [file rootname $model].latency
+if {![file exists $latency_file]} {
+  error "no port register latency beside $model"
+}
+set file [open $latency_file]
 set text [read $file]
 close $file
-if {![regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_min]
-    || ![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_max]} {
-  error "no clock tree path on the clk pin of $model"
+if {![regexp {port_register_latency\s+([0-9.]+)} $text -> ::slice_insertion]} {
+  error "no port_register_latency in $latency_file"
 }
-set ::slice_insertion [expr {($slice_min + $slice_max) / 2.0}]
-puts [format "slice insertion %.1f ps (%.1f to %.1f)" $::slice_insertion $slice_min $slice_max]
+puts [format "slice port register latency %.1f ps" $::slice_insertion]
 
 proc add_buffer {name master input x y {output ""}} {
   set block [ord::get_db_block]
@@ -340,4 +343,18 @@ while {$chain < 8} {
 puts [format "clock trunk: %d delay buffers ahead of the %s, slices' registers %+.1f ps from the top's" \
   $chain $early $skew]
 
-source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(PROJECT_ROOT)/flow/acp/hold_classes.tcl
+report_hold_classes "after the tree" 10
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_hold_classes "after repair" 0
+report_worst_slack -max
+report_worst_slack -min

@@ -189,3 +189,42 @@ if {[file exists $spef]} {
   }
 }
 write_timing_model -library_name acp_slice_$role -cell_name acp_slice $views/acp_slice_$role.lib
+
+# port register latency
+# The model gives the clock pin only its shortest and longest path to a register (180 and 287 ps
+# at SS in slice route 7), and the top's trunk balanced against their mean. The slice's
+# registers then sat 30 to 41 ps after the top's in flat timing at SS, and the top's hold repair
+# after the tree made up the difference. The trunk balances against the mean arrival of the
+# registers that the slice's ports reach or come from, written here for each corner.
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk rst_n scan_en test_mode}} { lappend inputs $port }
+}
+set port_registers [concat \
+  [get_fanout -from $inputs -flat -only_cells -endpoints_only] \
+  [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only]]
+set clock_pins {}
+foreach inst $port_registers {
+  set name [get_full_name $inst]
+  if {![llength [get_pins -quiet $name/CLK]]} continue
+  lappend clock_pins $name/CLK
+}
+set clock_pins [lsort -unique $clock_pins]
+if {![llength $clock_pins]} {
+  error "no register found at the slice's ports"
+}
+set sum 0.0
+set low ""
+set high ""
+foreach name $clock_pins {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  set sum [expr {$sum + $arrival}]
+  if {$low eq "" || $arrival < $low} { set low $arrival }
+  if {$high eq "" || $arrival > $high} { set high $arrival }
+}
+set mean [expr {$sum / [llength $clock_pins]}]
+set file [open $views/acp_slice_$role.latency w]
+puts $file [format "port_register_latency %.2f" $mean]
+close $file
+puts [format "views: %d port registers, clock arrival mean %.1f ps, %.1f to %.1f" \
+  [llength $clock_pins] $mean $low $high]
