@@ -19,10 +19,10 @@ CHECK_PYTHON = openroad -python -exit -no_splash
 # A status other than 1 is a crash or an abort, which prints no verdict of its own.
 check_run = $(1) || { status=$$?; [ $$status -eq 1 ] || echo "FAIL  $(2)  ended with status $$status"; exit 1; }
 
-.PHONY: own-checks check-slvt check-utilization check-channels check-flat-timing check-ir-sum
+.PHONY: own-checks check-slvt check-utilization check-channels check-flat-timing check-ir-bound check-ir-sum
 own-checks:
 	@status=0; \
-	for check in check-slvt check-utilization check-channels check-flat-timing check-ir-sum; do \
+	for check in check-slvt check-utilization check-channels check-flat-timing check-ir-sum check-bumps; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -36,9 +36,20 @@ check-utilization:
 check-channels:
 	@$(call check_run,$(CHECK_PYTHON) scripts/checks/check_channels.py $(SLICE_FINAL) $(TOP_FINAL),check-channels)
 
-# both levels' worst static drop a rail, from their sign-off runs, added and scaled to 1.25 times
-check-ir-sum:
-	@$(call check_run,python3 scripts/checks/check_ir_sum.py $(SLICE_SIGNOFF)/ir $(TOP_SIGNOFF)/ir,check-ir-sum)
+# the top's own IR run with each slice feed point at the largest feed-point current of the slice's sign-off run
+FEED_POINTS ?= signoff/acp_slice.feed.toml
+SLICE_MASTER ?= acp_slice
+IR_BOUND_REPORT = $(CHECK_REPORTS)/ir_bound.rpt
+ir_bound = CHECK_THREADS=$(CHECK_THREADS) $(CHECK_PYTHON) scripts/checks/ir_bound.py $(FEED_POINTS) \
+	$(SLICE_SIGNOFF)/ir $(TOP_SIGNOFF)/ir $(TOP_FINAL) $(SLICE_MASTER) $(IR_BOUND_REPORT)
+
+check-ir-bound:
+	@mkdir -p $(CHECK_REPORTS)
+	@$(call check_run,$(ir_bound),check-ir-bound)
+
+# the slice's worst static drop a rail from its sign-off run, plus the top's bound, scaled to 1.25 times
+check-ir-sum: check-ir-bound
+	@$(call check_run,python3 scripts/checks/check_ir_sum.py $(SLICE_SIGNOFF)/ir $(TOP_SIGNOFF)/ir $(IR_BOUND_REPORT),check-ir-sum)
 
 # setup at the slow corner and hold at the fast one, each in its own session
 flat_timing = CHECK_CORNER=$(1) CHECK_SDC=$(CHECK_SDC) CHECK_REPORT=$(CHECK_REPORTS)/flat_timing_$(1).rpt \

@@ -46,7 +46,9 @@ make_input thin $slice $out/thin.odb
 expect utilization-unrouted 1 '^FAIL .*not routed' $python $checks/check_utilization.py $slice signoff/pending
 expect utilization-not-pending 1 '^FAIL .*not in' $python $checks/check_utilization.py --placed $slice $out/pending_empty
 expect utilization-pending 0 '^OPEN .*open \(pending\)' $python $checks/check_utilization.py --placed $slice signoff/pending
-expect utilization-thin 0 '^PASS ' $python $checks/check_utilization.py --placed $out/thin.odb $out/pending_empty
+expect utilization-thin 1 '^FAIL .*not in' $python $checks/check_utilization.py --placed $out/thin.odb $out/pending_empty
+make_input fit $slice $out/fit.odb
+expect utilization-fit 0 '^PASS ' $python $checks/check_utilization.py --placed $out/fit.odb $out/pending_empty
 
 # channels
 make_input channel $slice $out/channel.odb
@@ -59,6 +61,16 @@ expect ir-sum-high 1 '^FAIL .*over 3.0% on VDD$' python3 $checks/check_ir_sum.py
 expect ir-sum-unparsed 1 "^FAIL .*0 lines 'Supply voltage'" python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/garbage
 expect ir-sum-missing 1 '^FAIL .*missing file' python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/none
 expect ir-sum-low 0 '^PASS .*VDD 2.[0-9]+%, VSS' python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/top
+
+# IR bound: a bound over the limit beside a low sign-off figure, a torn bound report, a torn slice current file
+expect ir-sum-bound-high 1 '^FAIL .*over 3.0% on VSS$' python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/top $cases_ir/bound_high.rpt
+expect ir-sum-bound-torn 1 '^FAIL .*bound_torn.rpt line 2 unparsed' python3 $checks/check_ir_sum.py $cases_ir/slice $cases_ir/top $cases_ir/bound_torn.rpt
+expect ir-bound-torn-currents 1 '^FAIL .*VDD.current.csv line 4 unparsed' \
+    $python $checks/ir_bound.py $cases_ir/feed.toml $cases_ir/slice_torn/ir $cases_ir/top $top acp_slice $out/ir_bound.rpt
+expect ir-bound-missing 1 '^FAIL .*missing file .*VDD.tcl' \
+    $python $checks/ir_bound.py $cases_ir/feed.toml $cases_ir/slice $cases_ir/top $top acp_slice $out/ir_bound.rpt
+expect make-ir-bound 2 '^FAIL  check-ir-bound ' make --no-print-directory -f $checks/checks.mk check-ir-sum \
+    SLICE_SIGNOFF=$cases_ir/slice_torn FEED_POINTS=$cases_ir/feed.toml CHECK_REPORTS=$out
 
 # the make fragment, and a crash that must not pass
 echo garbage >$out/garbage.odb
