@@ -4,7 +4,8 @@ Waterbuck-ACP design review
 Each row is a case in which the design as first planned fails, worked through
 step by step. It gives the severity, the change made, and the test or run that
 covers the case. Bench runs are named by their plusargs, and ``make model``
-runs the two Murphi models. A covering run marked planned does not exist yet.
+runs the two Murphi models. Where nothing covers a case yet, the row says
+open.
 
 First set
 ---------
@@ -48,8 +49,11 @@ First set
      - Every SRAM carries its full stated power whatever its activity. The
        virus has a full-batch phase and a phase with a batch in every slot,
        and power and IR use the busier window.
-     - ``+test=virus``; slice power and IR in run ``slice_route_1``, phase
-       two only; the top and phase one (planned)
+     - ``+test=virus``. Power and IR over phase two, the window that the
+       bench marks, in the sign-off of runs ``slice_route_7`` (28.17 mW, VDD
+       0.313%, VSS 0.290%) and ``top_route_10`` (131.35 mW, VDD 1.363%, VSS
+       1.314%), with 150 x 100 um slices in the 450 um die. The power of
+       phase one has not been run (open).
    * - 4
      - Slice ports registered on both sides with valid and ready deliver
        ready two cycles late. The top sends an event into a full slice, which
@@ -68,8 +72,8 @@ First set
      - serious
      - Only the functional ports are registered. The test ports pass through
        the spine unregistered.
-     - scan shift simulation through every chain on the final netlist
-       (planned)
+     - ``make scan-sim`` on the final netlists of runs ``top_route_10`` and
+       ``slice_route_7``: 20 chains flushed over 3,931 shift cycles
    * - 6
      - ``evt_ready`` stayed high while the ``clk`` domain or a slice was in
        reset and during BIST, so events were taken and lost. BIST started in
@@ -86,10 +90,13 @@ First set
        outline reads 43 to 46%.
      - serious
      - The arithmetic is in Waterbuck-ACP specification, section Floorplan.
-       The outline is fixed at
-       RTL freeze as the whole-pitch outline nearest 53% at the routed
-       database, and the spine stays an odd number of pitches wide.
-     - routed utilization from the floorplan check at RTL freeze (planned)
+       From RTL freeze the slice is 200 x 100 um, the whole-pitch outline
+       nearest 53% at the routed database, and the spine stays an odd number
+       of pitches wide.
+     - ``make check-utilization``, 53% to within one point: 62.7% on
+       150 x 100 um in run ``slice_route_7``. The 200 x 100 um slice is
+       estimated at about 47% and not yet routed. No whole-pitch outline
+       reaches 53%, and the miss stays open in ``signoff/pending``.
    * - 8
      - An IR split of 1.8% top and 0.6% slice fails. Scaled to this die from
        known ASAP7 figures for a thin M9, the top reads about 2.0 to 2.2% with
@@ -98,8 +105,11 @@ First set
      - serious
      - 2.0% top and 0.4% slice at virus power, 3.0% in all at 1.25 times.
        Each bump feeds the straps under its pad.
-     - slice IR in run ``slice_route_1`` (1.75%, open); the top and the
-       summed drop at 1.25 times (planned)
+     - Slice IR in run ``slice_route_7`` (VDD 0.313%, VSS 0.290%), top IR
+       in run ``top_route_10`` (1.363%, 1.314%), and ``make check-ir-sum``
+       on those runs, 2.095% and 2.005% at 1.25 times against 3%. All are
+       with 150 x 100 um slices in the 450 um die, and the top's figure
+       spreads each slice's power evenly (cases 18 and 19).
    * - 9
      - SRAM power was counted twice. The kit's SRAM Liberty charges about
        2.15 mW for the clock alone, and the stated figure was added on top.
@@ -107,8 +117,11 @@ First set
      - Power and IR runs read a run-time copy of each SRAM view without
        internal and leakage power, so each instance carries its stated
        figure.
-     - slice power in run ``slice_route_1``, each SRAM at its stated
-       figure; the top (planned)
+     - Open. The sign-off power of runs ``slice_route_7`` and
+       ``top_route_10`` adds each stated figure to the power of the kit's
+       SRAM view (about 2.3 mW an instance), so a slice's four SRAMs read
+       17.7 mW against the stated 8.5 mW, as in run ``slice_route_1``. The
+       power and IR figures of those runs are high by that amount.
    * - 10
      - APB writes to the map and CQ context got no cycle while the merge
        read them every cycle, and a 16-bit map entry needs a read-modify-write
@@ -138,7 +151,8 @@ First set
      - The scan ports of the ``pclk`` chain were timed on ``clk`` in shift.
      - minor
      - Those port bits are timed on ``pclk`` in shift.
-     - timing in ``shift`` at sign-off (planned)
+     - mode ``shift`` in the sign-off of run ``top_route_10``, which passes
+       setup and hold in every mode and corner
    * - 14
      - The producer-index register file (4,096 flops) was missing from the
        top's cell budget and from the spine's area.
@@ -198,10 +212,80 @@ resolutions are part of Waterbuck-ACP interface.
        run spreads a slice's current evenly over its pins.
      - serious
      - The slice's virus run is fed only where M8 joins M7 and exports the
-       current at each of those places. The top run applies it at the same
-       places, mirrored for the MY slices.
+       current at each of those places. The summed drop is bounded by a top
+       run that loads those places, mirrored for the MY slices (cases 19 and
+       22).
      - The slice's sign-off IR is fed at those places
-       (signoff/acp_slice.feed.toml). The top's sign-off IR spreads each
-       slice's power over its pins, and no top run applies the per-place
-       currents yet (open in signoff/pending). ``make check-ir-sum`` adds the
-       two levels' worst drops.
+       (``signoff/acp_slice.feed.toml``). The top's sign-off IR still spreads
+       each slice's power over its pins (open in ``signoff/pending``). The
+       sum is covered by the feed-point bound of ``make check-ir-sum``.
+
+Outline change
+--------------
+
+These cases were found when the slice was widened to 200 x 100 um at RTL
+freeze, which makes the die 550 x 200.032 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Scaling a slice's power in the top's sign-off IR run was taken as a
+       bound on the summed drop. The solver splits an instance's power
+       equally over its supply terminals, and the slice's abstract has one
+       supply terminal, tied to every M7 strap. The scaled current is still
+       spread evenly, so it bounds nothing near the context banks.
+     - serious
+     - The summed drop is bounded by the project's own top run with the
+       largest feed-point current at every feed point (Waterbuck-ACP
+       specification, section IR budget).
+     - the feed-point bound of ``make check-ir-sum``
+   * - 20
+     - The 200 x 100 um slice is estimated at about 47% routed, below the
+       53% target. A larger ``BATCH_EVENTS`` adds cells and would raise it,
+       12 by two or three points.
+     - minor
+     - No change. 4 stays the value nearest the slice's cell estimate, 12
+       would gain utilization only by moving the count further from it, and
+       the RTL is frozen.
+     - run ``batch_sweep`` (28,413, 29,733 and 32,002 cells at 4, 8 and 12)
+   * - 21
+     - The bump list of the top's IR run was written by hand for the 450 um
+       die, 9 columns and 36 bumps. On the 550 um die it leaves the two east
+       columns (x = 475 and 525 um) over ``u_slice2`` and ``u_slice3``
+       unfed, and nothing shows that it no longer fits the die.
+     - serious
+     - The list is written from the die of the top's database by
+       ``scripts/bumps.py`` (``make bumps``): 11 columns and 4 rows, 44
+       bumps. The script stops on a column count that would give a slice and
+       its mirror opposite rails.
+     - ``make check-bumps``, which fails where the committed list differs
+       from the one the die gives
+   * - 22
+     - The slice's exported feed-point currents, applied at the top as they
+       are read, give a drop below that of the joined grids, 4.7% low in a
+       small case with four feed points, so they are no bound either.
+     - serious
+     - They are only reported beside the feed-point bound.
+     - the feed-point bound of ``make check-ir-sum``
+   * - 23
+     - Constants and documents followed the 150 x 100 um outline. Both
+       floorplans, the top's grid and the top's placement had the 150 um
+       width written in, and the feed-point script said that every slice
+       stands on a multiple of 100 um, which the upper slices at 100.032 um
+       do not.
+     - minor
+     - The top's floorplan, grid and placement read the slice's width from
+       its abstract, and the slice's floorplan is 200 x 100 um. The
+       feed-point script states that the M8 straps cross an upper slice's M7
+       pins 0.032 um lower and that the points are those of the lower
+       slices. The specification and the integration notes give the new
+       outline.
+     - ``make check-floorplan``, which checks the slice's outline of
+       200 x 100 um, and ``make check-bumps``

@@ -1,11 +1,12 @@
 Waterbuck-ACP integration notes
 ===============================
 
-Waterbuck-ACP is delivered as one hardened block, ``acp``, of 450 x 200.032 um.
-It contains four placed copies of the hardened slice ``acp_slice`` and the
-spine logic between them. The chip sees only the top's ports, which are given
-in Waterbuck-ACP interface. The floorplan, clocking and power plan behind
-these notes are in Waterbuck-ACP specification.
+Waterbuck-ACP is delivered as one hardened block, ``acp``, of 550 x 200.032 um.
+It contains four placed copies of the hardened slice ``acp_slice``, each
+200 x 100 um, and the spine logic, 150 um wide, between them. The chip sees
+only the top's ports, which are given in Waterbuck-ACP interface. The
+floorplan, clocking and power plan behind these notes are in Waterbuck-ACP
+specification.
 
 Views
 -----
@@ -36,6 +37,11 @@ be counted into every arc. Both would hide hold misses at the level above.
 
 The SRAM timing in every view comes from the kit's typical-only SRAM models,
 derated by 10%. SRAM timing and power figures are therefore estimates.
+
+The block was last signed off in top route 10, against slice route 7, with
+150 x 100 um slices in a 450 x 200.032 um block. The block of
+550 x 200.032 um has not yet been routed or signed off, so its timing, power
+and IR figures are still to come.
 
 Clocks and resets
 -----------------
@@ -86,9 +92,9 @@ clock. In functional use ``scan_en`` and ``test_mode`` must be tied to 0.
 Placement and pins
 ------------------
 
-The block's outline is a whole number of 50 um bump pitches (9 by 4), and it
+The block's outline is a whole number of 50 um bump pitches, 11 by 4, and it
 must be placed so that its lower left corner lies on a pitch line of the
-chip's bump grid. The block's bumps then sit at x = 25 + 50i and
+chip's bump grid. The block's 44 bumps then sit at x = 25 + 50i and
 y = 25 + 50j in its own frame, with VDD where i + j is even.
 
 Events enter on the west edge and completions and credits leave on the east
@@ -99,14 +105,17 @@ uses M8 and M9 for its power grid, so the chip routes no signal over it.
 Inside the block the slices are placed as follows. The mirrored copies are
 placed on track, so that every copy sees the same routing grid.
 
-============  ============  ===========
-instance      origin (um)   orientation
-============  ============  ===========
-``u_slice0``  (0, 100)      R0
-``u_slice1``  (0, 0)        R0
-``u_slice2``  (300, 100)    MY
-``u_slice3``  (300, 0)      MY
-============  ============  ===========
+============  ==============  ===========
+instance      origin (um)     orientation
+============  ==============  ===========
+``u_slice0``  (0, 100.032)    R0
+``u_slice1``  (0, 0)          R0
+``u_slice2``  (350, 100.032)  MY
+``u_slice3``  (350, 0)        MY
+============  ==============  ===========
+
+The spine runs from x = 200 to 350 um. The upper slices stand 0.032 um above
+the pitch line, so that their M4 pins fall on the top's tracks.
 
 Supply
 ------
@@ -126,16 +135,18 @@ the bumps.
 The two shares add correctly only if both runs see the same current at the
 same places. The slice's virus run is fed only at the points where the top's
 M8 straps cross its M7 straps, and it exports the current drawn at each of
-those points. The top's IR run then draws that current at the same points of
-each slice, with the x coordinates mirrored for ``u_slice2`` and
-``u_slice3``. A top run that spread a slice's current evenly over its pins
-would understate the drop near the context banks, where the current is
-densest.
+those points. The top's sign-off IR run spreads each slice's power over the
+slice's one supply terminal instead, which would understate the drop near the
+context banks, where the current is densest. The summed drop is therefore
+bounded by the feed-point bound of ``make check-ir-sum``, as given in
+Waterbuck-ACP specification, section IR budget.
 
-Each SRAM instance is charged a fixed power in both runs, 2.5 mW for each
-256x128, 1.5 mW for each 256x64 and 1.0 mW for each 256x32 (estimates), from
-run-time copies of the SRAM views with their own internal and leakage power
-removed.
+Each SRAM instance is to carry a fixed power in both runs, 2.5 mW for each
+256x128, 1.5 mW for each 256x64 and 1.0 mW for each 256x32 (estimates), and
+nothing more. The sign-off power of slice route 7 and top route 10 adds these
+figures to the power of the kit's SRAM views (about 2.3 mW an instance), so
+its power and IR figures are high by that amount (Waterbuck-ACP design review,
+case 9).
 
 Test
 ----

@@ -632,11 +632,13 @@ setup uncertainty.
 All ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. All
 functional ports of the top are registered, and each inside budget holds one
 register and its wire. The event, completion and credit buses cross a slice
-between the die edge and the spine, about 160 um with no room for a repeater
-over the hardened slice. From the kit's M6 figures (11.9 ohm and 0.18 fF a
-micrometre) that wire has about 1.9 kohm and 28 fF, or roughly 30 ps of delay
-with the 10 fF load (an estimate), which the smallest inside budget of 535 ps
-covers easily.
+between the die edge and the spine's logic, about 210 um (the slice's 200 um
+and the way into the spine), and no repeater can stand inside the hardened
+slice. From the kit's M6 figures (11.9 ohm and 0.18 fF a micrometre) such a
+wire has about 2.5 kohm and 37 fF, which gives 150 to 210 ps of slew at SS,
+inside the 320 ps slew limit. That figure is an estimate until a placement of
+the 550 um die measures it. The wire's delay, less than its slew, fits easily
+in the smallest inside budget of 535 ps.
 
 The functional slice ports (``evt_*``, ``cpl_*``, ``crd_*``, ``reg_*``,
 ``mbist_*``) are registered on both sides of the boundary. A path from a
@@ -657,20 +659,23 @@ Floorplan
 
 Bumps lie on a 50 um pitch over the whole die, at x = 25 + 50i and
 y = 25 + 50j. A bump carries VDD where i + j is even and VSS where it is odd,
-a checkerboard. Block outlines are whole pitches and start on pitch lines, so
-each slice sits under six bumps, three of each rail, in the same places.
+a checkerboard. Block outlines are whole pitches and start on pitch lines, the
+upper slices to within 0.032 um, so each slice sits under eight bumps, four of
+each rail, at the same local places. In the slice's own frame they stand at
+x = 25, 75, 125 and 175 um, over the context pipeline, the event SRAM, the
+filing and batch logic and the port registers, and at y = 25 and 75 um.
 
 .. table:: Outlines
 
    ============  =================  ==============================
    block         outline            placement
    ============  =================  ==============================
-   ``u_slice0``  150 x 100 um       (0, 100.032), R0
-   ``u_slice1``  150 x 100 um       (0, 0), R0
-   ``u_slice2``  150 x 100 um       (300, 100.032), MY
-   ``u_slice3``  150 x 100 um       (300, 0), MY
-   spine         150 x 200 um       x from 150 to 300
-   die           450 x 200.032 um   36 bumps, 9 columns and 4 rows
+   ``u_slice0``  200 x 100 um       (0, 100.032), R0
+   ``u_slice1``  200 x 100 um       (0, 0), R0
+   ``u_slice2``  200 x 100 um       (350, 100.032), MY
+   ``u_slice3``  200 x 100 um       (350, 0), MY
+   spine         150 x 200 um       x from 200 to 350
+   die           550 x 200.032 um   44 bumps, 11 columns and 4 rows
    ============  =================  ==============================
 
 The upper slices stand 100.032 um up, not 100 um. The slice's pins sit on its
@@ -678,16 +683,22 @@ own M4 tracks, 0.012 um plus a whole number of 0.048 um pitches, and 100 um is
 no whole number of pitches: at 100 um every pin of the upper two slices lay a
 third of a pitch off the top's tracks, and the router's first pass on such a
 top met tens of thousands of markers. 100.032 um is 2,084 pitches. The bump
-grid and the M8 and M9 straps are unchanged, so in the upper slices they
-cross the M7 pins 0.032 um lower in the slice's own frame than in the lower
-ones.
+rows and the top's M8 straps count from the die's foot, so in the upper slices
+the bumps and the M8 straps stand 0.032 um lower in the slice's own frame than
+in the lower ones.
 
-The die is two slices and the spine wide (150 + 150 + 150 = 450 um) and two
-slices high. The spine is three pitches wide, and it must stay an odd number of
-pitches wide. With a spine of s pitches, a bump at local x in ``u_slice0``
-lies in column x/50 - 1/2, and the bump at the same local x in the mirrored
-``u_slice2`` lies in column 5 + s - x/50 + 1/2. The two columns add up to
-5 + s, so they carry the same rail only when s is odd.
+The die is two slices and the spine wide (200 + 150 + 200 = 550 um) and two
+slices high. With slices of w pitches and a spine of s pitches, a bump at
+local x in ``u_slice0`` lies in column x/50 - 1/2, and the bump at the same
+local x in the mirrored ``u_slice2`` lies in column (2w + s) - x/50 - 1/2. The
+two columns add up to 2w + s - 1, and both bumps stand in the same row, so
+they carry the same rail when 2w + s - 1 is even. Since 2w is even, that holds
+for any whole slice width when s is odd. With w = 4 and s = 3 the sum is 10.
+The spine must therefore stay an odd number of pitches wide.
+
+The bump list of the top's IR run is written from the die of the top's
+database by ``make bumps``, and ``make check-bumps`` fails where the committed
+list differs from the one the die gives.
 
 Slice interior
 ~~~~~~~~~~~~~~
@@ -699,13 +710,20 @@ spine. From the far (west) edge to the pin edge stand:
 item                      size (um)   orientation  pins face
 ========================  ==========  ===========  ============================
 context bank 0            16.72 x 84  MY           east, the context pipeline
-context pipeline
+context pipeline          28 wide
 context bank 1            16.72 x 84  R0           west, the context pipeline
+back-to-back channel      2.16 wide                no logic
 event SRAM                16.72 x 84  MY           east, filing and batch logic
-filing and batch logic
+filing and batch logic    60 wide
 link SRAM                 8.36 x 42   R0           west, filing and batch logic
-port registers and FIFOs
+port registers and FIFOs  about 50
+                          wide
 ========================  ==========  ===========  ============================
+
+The 150 x 100 um slice had 22 um of context pipeline, 36 um of filing and
+batch logic and about 30 um of ports. Of the 50 um that the 200 um outline
+adds, the filing and batch logic takes 24 um, the ports 20 um and the context
+pipeline 6 um.
 
 Each SRAM has its signal pins on one edge, on M4, and each SRAM faces the logic
 that uses it. The two context banks face the context pipeline from both sides.
@@ -720,34 +738,46 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization is standard-cell area plus SRAM area over core area, at the
-routed database, with fill and decap left out. The target is 53%.
+routed database, with fill and decap left out. The target is 53%, met to
+within one point either way.
 
 .. table:: Slice area (estimates)
 
    =====================  ============================  ==============
    item                   arithmetic                    area (um2)
    =====================  ============================  ==============
-   core                   150 x 100                     15,000
+   core                   200 x 100                     20,000
    SRAMs                  3 x 16.72 x 84 + 8.36 x 42    4,565
    cells after synthesis  26,000 cells                  3,400
    cells after scan swap  3,400 + 300                   3,700
    cells routed           3,700 x 1.08 to 3,700 x 1.24  4,000 to 4,590
    =====================  ============================  ==============
 
-After synthesis the slice reads (4,565 + 3,400) / 15,000 = 53%. The scan swap
-adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1), which the table takes as
+After synthesis the slice reads (4,565 + 3,400) / 20,000 = 40%. The scan
+swap adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1), which the table takes as
 about 300 um2, that is about 4,100 flops. From the scan netlist to the routed
-database cell area grows by 8 to 24%, so the routed slice reads
-(4,565 + 4,000) / 15,000 = 57% to (4,565 + 4,590) / 15,000 = 61%. The next
-outline in whole pitches, 200 x 100 um, would read 43 to 46%. The outline is
-fixed at RTL freeze as the whole-pitch outline nearest 53% at the routed
-database. The first routed slice (run ``slice_route_1``) reads 62.8%, with
-4,612 um2 of cells and taps over 14,712 um2 of rows, because synthesis gave
-28,413 cells and the tree and hold repair added about 5,000 buffers. On that
-figure the next outline, 200 x 100 um, reads 47.1% and is the nearer one,
-5.9 points below against 9.8 points above (``make check-utilization``, which
-scales the rows and taps with the outline). The outline is settled at RTL
-freeze.
+database cell area grows by 8 to 24%, so on these estimates the routed slice
+reads (4,565 + 4,000) / 20,000 = 43% to (4,565 + 4,590) / 20,000 = 46%. The
+plan's outline of 150 x 100 um read 53% after synthesis on the same estimates
+and 57 to 61% routed.
+
+The routed slices read more than the estimates, because synthesis gave 28,413
+cells and the tree and hold repair added about 5,000 buffers. On 150 x 100 um
+the first routed slice (run ``slice_route_1``) read 62.8%, with 4,612 um2 of
+cells and taps over 14,712 um2 of rows, and the signed-off slice (run
+``slice_route_7``) read 62.7%. ``make check-utilization`` scales the rows and
+taps with the outline. On the cells of run ``slice_route_2`` it gives 47.0%
+for 200 x 100 um, 6.0 points below 53%, against 62.6% and 9.6 points above
+for 150 x 100 um (47.1% and 62.8% on run ``slice_route_1``). 100 x 200 um has
+the same area but not the slice's aspect. The slice is therefore 200 x 100 um
+from RTL freeze, the whole-pitch outline nearest 53% at the routed database.
+Its routed figure of about 47% is an estimate until a routed slice of that
+outline is measured. At placement ``make check-utilization`` reads 44.0%
+on it.
+
+No whole-pitch outline reaches 53%, so the miss stays open in
+``signoff/pending`` as ``acp_slice_utilization``. A larger ``BATCH_EVENTS``
+would not close it (Sizing).
 
 The spine holds 3 x 16.72 x 42 = 2,107 um2 of SRAM. The plan sized a spine of
 one pitch (50 x 200 um) for 18,000 cells, about 2,350 um2, which would read
@@ -757,8 +787,8 @@ cells besides the SRAMs. In one pitch that is (2,107 + 6,342) / 9,950 = 85%,
 and the trial global route of that placement did not converge (run
 ``top_place_1``). The next width that keeps the bumps alike is three pitches,
 150 x 200 um, where the same cells read (2,107 + 6,467) / 29,850 = 29%
-(run ``top_place_2``, no overflow). The spine is therefore 150 um wide and
-the die 450 x 200 um.
+(run ``top_place_2``, no overflow). The spine is therefore 150 um wide, and
+with the 200 um slices the die is 550 x 200.032 um.
 
 Routing layers and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,8 +800,9 @@ bands of 174 tracks (11.14 um). The four gaps around them are equal, so the
 bands start about 16.64, 44.42 and 72.19 um above the slice's lower edge, at
 the same heights in all slices. The top carries the event bus (130 signals)
 across slice0 and slice1 and the completion and credit buses (130 and 34
-signals) across slice2 and slice3 in these bands. Slice M6 supply straps stay
-outside the bands.
+signals) across slice2 and slice3 in these bands, over the slice's whole
+200 um width, where no repeater can stand (Timing budgets gives the wire).
+Slice M6 supply straps stay outside the bands.
 
 Pins
 ~~~~
@@ -865,8 +896,18 @@ The top reaches the pins, all on M4, along M4 from the east. M6 is open only in
 the three bands, and M7 only between the slice's supply pins.
 
 Each bump is a 16 um square pad and feeds the M9 straps that lie under it. The
-M8 straps repeat with a period that divides 100 um, the slice height, so they
-cross the slices' M7 straps at the same local places in all four slices.
+M8 and M9 straps are 1.45 um wide and alternate every 2.5 um, VDD centred 2.5
+and 7.5 um past each multiple of 10 um and VSS on multiples of 5 um, so a VDD
+pad covers four VDD straps and a VSS pad three VSS straps. The straps stand
+1.05 um apart, where the kit wants 1 um beside wide M8 and M9, and 2 um is
+their widest. The first grid had 1.6 um pairs every 10 um. With each slice's
+current entering at its feed points it dropped 2.34% on VSS at the top alone
+on top route 10, over the top's share below, in the die's corners far from a
+bump of the rail. The M8 straps cross the M7 pins of the two lower slices at
+the same local places, and those of the upper slices, which stand 100.032 um
+up, 0.032 um lower in the slice's own frame. The VSS strap on the line between
+the lower and the upper slices overlaps each of them only in part, and its
+vias are not counted as feed points.
 
 IR budget
 ~~~~~~~~~
@@ -889,10 +930,22 @@ out as follows, both at the virus power and the typical corner (0.7 V).
 
 The two shares add only if both runs see the same current at the same places.
 The slice's virus run is fed only where the top's M8 straps join its M7 straps,
-and it exports the current drawn at each of those places. The top's run then
-loads each slice pin with that current at the same places, mirrored for
-``u_slice2`` and ``u_slice3``. A top run that spread a slice's current evenly
-over its pins could pass while the real sum exceeds 3%.
+and it exports the current drawn at each of those places. The places are those
+of the lower slices, mirrored for ``u_slice2`` and ``u_slice3``. In the upper
+slices they lie 0.032 um lower along the vertical M7 pins, which is left out.
+
+A top run that spread a slice's current evenly over its pins could pass while
+the real sum exceeds 3%. The top's sign-off IR run does so, because its solver
+splits an instance's power equally over the instance's supply terminals, and
+the slice's abstract has one supply terminal tied to every M7 strap. Scaling a
+slice's power in that run therefore bounds nothing. Nor do the exported
+currents applied at the top as they are read, which in a small case with four
+feed points gave a drop 4.7% below that of the joined grids. The summed drop is bounded by the
+feed-point bound of ``make check-ir-sum``, a top run in which every feed point
+of every slice draws the largest current that any feed point takes in the
+slice's own run. Because the grid is linear, equal currents no smaller than
+the real ones bound the drop at every node. The drop with the exported
+currents is reported beside the bound.
 
 SRAM power
 ~~~~~~~~~~
@@ -935,7 +988,10 @@ the SRAMs. An earlier yosys estimate with the SRAMs as black boxes gave about
 
 4 brings the slice nearest the planned 26,000 cells, so ``BATCH_EVENTS`` is
 4. It still meets the rate, since a slice takes a batch every two cycles and
-needs one event every other cycle at most. The top, synthesized by the same
+needs one event every other cycle at most. In the 200 x 100 um slice a larger
+value would bring utilization nearer 53%, 12 by two or three points, but only
+by moving the cell count further from the slice's estimate, and the RTL is
+frozen. ``BATCH_EVENTS`` therefore stays 4. The top, synthesized by the same
 flow with the slices as black boxes, has 31,488 cells and 5,147 um2 of logic
 beside its three SRAMs, against the planned 18,000 cells. Its flops (11,346)
 are mostly the plan's buffers: the producer-index file (4,096), the spine
@@ -1001,7 +1057,7 @@ setup and hold     met in all modes, with the OCV and uncertainty of Clocks
 port budgets       as in Timing budgets
 SLVT cells         at most 25% of cells
 static IR drop     at most 3% per rail at 1.25 times virus power
-slice utilization  53% at the routed database
+slice utilization  53% at the routed database, to within one point
 plain channels     at most 12 um
 context loop       batch selection to context write at most 7 cycles, forward
                    in one cycle
