@@ -285,7 +285,7 @@ Results
    ==========================  ================================================
    bench                       12 of 12 runs pass, 8.4 s of simulation
    coverage                    99.3% of lines, 98.4% of branches (90% needed)
-   mutants of ``acp``          27 of 30 over all modules (85% needed), 20 of
+   mutants of ``acp``          28 of 30 over all modules (85% needed), 20 of
                                20 in control logic (70% needed)
    mutants of ``acp_slice``    29 of 30 over all modules, 18 of 20 in control
                                logic
@@ -299,16 +299,24 @@ arbiter that survived before it was added. One lets a single bucket count as
 lying after the pointer, and one loads the pointer's next value in the read
 slot. Both change only the order in which a slice serves its buckets.
 
-The six survivors change nothing that the ports can show:
+The run ``bist_fault`` holds bit 93 of context bank 1 in ``u_slice1`` at 1
+through the SRAM model's stuck-bit switch, which the RTL bench now compiles in
+place of the kit's model. BIST must then set fail bit 7 alone, read over APB,
+and after the bench releases the fault a second BIST must read 0. It catches
+the mutant that holds the BIST clear at 1. The design's bench already holds
+twelve runs, the most that sign-off takes, so ``bist_fault`` stands in
+``signoff/acp.toml`` as an extra bench. Sign-off's bench check and its release
+mode leave extra benches out, so there that mutant still survives (27 of 30).
+The slice's mutants run in CI since this change (about four minutes at four
+threads).
+
+The five survivors change nothing that the ports can show:
 
 .. table:: Surviving mutants
 
    ======================================  ====================================
    mutant                                  reason it is not seen
    ======================================  ====================================
-   BIST clear of the fail bits held at 1   A fail bit is set only by a faulty
-                                           SRAM, and the bench cannot plant a
-                                           fault in one.
    producer-index row 65 clocked on the    The row takes the same value half a
    falling edge                            cycle early. Its only reader
                                            samples it at the next rising edge,
@@ -366,6 +374,8 @@ files or of the bench.
    presetn release       window widened to three edges                 pclk_reset
    run length            one node of the run tree forced wrong in a    window_edge
                          scratch copy of the RTL
+   BIST fault            fault in slice 2's link SRAM bit 7 (fail bit  bist_fault
+                         9), no fault, and a fault never released
    ====================  ============================================  ==============
 
 Gate-level simulations
@@ -423,8 +433,6 @@ The following are outside the bench or left free by the interface:
 - the SRAM activity of the virus, which the bench cannot see (its output
   rates are the evidence)
 - the drop counter beyond its first values
-- the fail bits of a faulty SRAM, because the bench cannot plant a fault in
-  an SRAM (the gate-level BIST run can, see above)
 - the scan chains, which have their own shift simulation, and the
   ``acp_slice`` ports, which are reached only through the top
 - random stimulus beyond seed 1
