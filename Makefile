@@ -119,12 +119,13 @@ $(SLICE)/5_route.odb: $(SLICE)/hash/route | $(SLICE)/5_cts.odb
 SLICE_ECO_REROUTE ?= changed
 SLICE_ECO_INPUTS = $(SLICE_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extracted.tcl flow/common/extract.tcl flow/acp_slice/shift.sdc
 # one round: $(1) its number, $(2) the database before it in $(SLICE), $(3) that database's name
-# among the flow's results, $(4) the router's report of the round before
+# among the flow's results, $(4) the router's reports of the rounds before, of which the newest
+# that exists is read (a round that changes no cell routes nothing and writes none)
 slice_eco_round = cp $(SLICE)/$(2).odb $(SLICE_ORFS_RESULTS)/$(3).odb && \
 	cp $(SLICE)/$(2).sdc $(SLICE_ORFS_RESULTS)/$(3).sdc && \
 	ECO_REPORTS=$(CURDIR)/$(SLICE)/reports/eco$(1) ECO_FLOW_SDC=$(CURDIR)/flow/acp_slice/flow.sdc \
 	  ECO_SHIFT_SDC=$(CURDIR)/flow/acp_slice/shift.sdc ECO_REROUTE=$(SLICE_ECO_REROUTE) \
-	  ECO_INPUT=$(3) ECO_MARKERS=$(CURDIR)/$(4) ECO_PREFIX=eco$(1) \
+	  ECO_INPUT=$(3) ECO_MARKERS=$$(ls -t $(addprefix $(CURDIR)/,$(4)) 2>/dev/null | head -1) ECO_PREFIX=eco$(1) \
 	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco$(1) && \
 	cp $(SLICE_ORFS_RESULTS)/5_eco.sdc $(SLICE)/5_eco$(1).sdc && \
 	cp $(SLICE_ORFS_RESULTS)/5_eco.odb $(SLICE)/5_eco$(1).odb
@@ -156,14 +157,29 @@ $(SLICE)/hash/eco3: $(SLICE)/5_eco2.odb FORCE
 	$(call content_hash,$< $(SLICE_ECO_INPUTS),$(SLICE_ECO_REROUTE))
 
 $(SLICE)/5_eco3.odb: $(SLICE)/hash/eco3 | $(SLICE)/5_eco2.odb
-	$(call slice_eco_round,3,5_eco2,5_eco2,$(SLICE)/reports/eco2/eco_route_drc.rpt)
+	$(call slice_eco_round,3,5_eco2,5_eco2,$(SLICE)/reports/eco2/eco_route_drc.rpt $(SLICE)/reports/eco_route_drc.rpt)
 
-$(SLICE)/hash/final: $(SLICE)/5_eco3.odb FORCE
+# Markers that no round routed again: their nets, and those of the cells beside them, are
+# routed again on their guides (flow/common/eco_markers.tcl), from the report of the last
+# round that routed.
+$(SLICE)/hash/eco4: $(SLICE)/5_eco3.odb FORCE
+	$(call content_hash,$< $(SLICE_BACKEND_INPUTS) flow/common/eco_markers.tcl)
+
+$(SLICE)/5_eco4.odb: $(SLICE)/hash/eco4 | $(SLICE)/5_eco3.odb
+	cp $(SLICE)/5_eco3.odb $(SLICE_ORFS_RESULTS)/5_eco3.odb
+	cp $(SLICE)/5_eco3.sdc $(SLICE_ORFS_RESULTS)/5_eco3.sdc
+	ECO_INPUT=5_eco3 ECO_REPORTS=$(CURDIR)/$(SLICE)/reports/eco4 \
+	  ECO_MARKERS=$$(ls -t $(CURDIR)/$(SLICE)/reports/eco_route_drc.rpt $(CURDIR)/$(SLICE)/reports/eco[23]/eco_route_drc.rpt 2>/dev/null | head -1) \
+	  $(SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_markers.tcl RUN_LOG_NAME_STEM=5_eco4
+	cp $(SLICE_ORFS_RESULTS)/5_eco4.sdc $(SLICE)/5_eco4.sdc
+	cp $(SLICE_ORFS_RESULTS)/5_eco4.odb $@
+
+$(SLICE)/hash/final: $(SLICE)/5_eco4.odb FORCE
 	$(call content_hash,$< $(SLICE_BACKEND_INPUTS))
 
-$(SLICE)/6_final.odb: $(SLICE)/hash/final | $(SLICE)/5_eco3.odb
-	cp $(SLICE)/5_eco3.odb $(SLICE_ORFS_RESULTS)/5_route.odb
-	cp $(SLICE)/5_eco3.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
+$(SLICE)/6_final.odb: $(SLICE)/hash/final | $(SLICE)/5_eco4.odb
+	cp $(SLICE)/5_eco4.odb $(SLICE_ORFS_RESULTS)/5_route.odb
+	cp $(SLICE)/5_eco4.sdc $(SLICE_ORFS_RESULTS)/5_route.sdc
 	$(SLICE_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(SLICE_BACKEND) do-gds
 	cp $(SLICE_ORFS_RESULTS)/6_final.odb $@
@@ -174,7 +190,7 @@ $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.
 .PHONY: slice-cts slice-route slice-eco slice-final
 slice-cts: $(SLICE)/5_cts.odb
 slice-route: $(SLICE)/5_route.odb
-slice-eco: $(SLICE)/5_eco3.odb
+slice-eco: $(SLICE)/5_eco4.odb
 slice-final: $(SLICE)/6_final.odb
 
 # checks of the placed slice, one session a mode
