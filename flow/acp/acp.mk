@@ -224,3 +224,10 @@ check-bumps:
 	openroad -python -exit scripts/bumps.py $(BUMPS_DB) $(TOP)/reports/bumps.toml
 	@if diff signoff/acp.toml $(TOP)/reports/bumps.toml; then echo "check-bumps: pass"; \
 	  else echo "check-bumps: FAIL, signoff/acp.toml holds another bump list than the die gives (make bumps)"; exit 1; fi
+
+# hand-off views of both levels from the final databases and their sign-off runs
+HANDOFF ?= build/handoff
+HANDOFF_RUN ?= unnamed
+.PHONY: handoff
+handoff:
+	scripts/handoff.sh $(HANDOFF) $(SLICE) $(SLICE_SIGNOFF) $(TOP) $(TOP_SIGNOFF) $(TOP)/views $(CHECK_REPORTS) $(HANDOFF_RUN)

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# usage: scripts/handoff.sh OUT SLICE_LAYOUT SLICE_SIGNOFF TOP_LAYOUT TOP_SIGNOFF VIEWS CHECK_REPORTS RUN
+set -euo pipefail
+if [ $# -ne 8 ]; then
+    echo "usage: handoff.sh OUT SLICE_LAYOUT SLICE_SIGNOFF TOP_LAYOUT TOP_SIGNOFF VIEWS CHECK_REPORTS RUN" >&2
+    exit 2
+fi
+out=$1 slice=$2 slice_signoff=$3 top=$4 top_signoff=$5 views=$6 checks=$7 run=$8
+commit=$(git rev-parse --short HEAD)
+if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+    commit="$commit with uncommitted changes"
+fi
+
+rm -rf "$out"
+mkdir -p "$out/acp_slice" "$out/acp" "$out/ir"
+manifest=$out/MANIFEST
+missing=0
+
+take() {
+    local from=$1 to=$2 what=$3
+    if [ ! -s "$from" ]; then
+        echo "handoff: missing $from ($what)" >&2
+        missing=$((missing + 1))
+        return
+    fi
+    cp "$from" "$out/$to"
+    printf '%-40s %s\n' "$to" "$what" >>"$manifest"
+}
+
+{
+    echo "Waterbuck-ACP hand-off views"
+    echo "commit  $commit"
+    echo "run     $run"
+    echo
+} >"$manifest"
+
+# slice
+take "$slice/6_final.gds" acp_slice/acp_slice.gds "slice layout, $slice"
+take "$views/acp_slice.lef" acp_slice/acp_slice.lef "slice abstract, flow/acp/slice_views.tcl"
+for corner in slow typical fast; do
+    take "$views/acp_slice_$corner.lib" acp_slice/acp_slice_$corner.lib "slice timing model, $corner corner, a session of its own"
+done
+take "$slice/6_final.v" acp_slice/acp_slice.v "slice netlist"
+for corner in SS TT FF; do
+    take "$slice_signoff/parasitics/$corner.spef" acp_slice/acp_slice_$corner.spef "slice parasitics at $corner, sign-off's extraction"
+done
+for mode in func shift bist; do
+    take "flow/acp_slice/$mode.sdc" acp_slice/acp_slice_$mode.sdc "slice constraints, mode $mode"
+done
+
+# top
+take "$top/6_final.gds" acp/acp.gds "top layout with the slices merged, $top"
+take "$top/6_final.v" acp/acp.v "top netlist"
+for corner in SS TT FF; do
+    take "$top_signoff/parasitics/$corner.spef" acp/acp_$corner.spef "top parasitics at $corner, sign-off's extraction"
+done
+for mode in func shift; do
+    take "flow/acp/$mode.sdc" acp/acp_$mode.sdc "top constraints, mode $mode"
+done
+# the top's BIST mode reads the functional constraints first
+cat flow/acp/func.sdc flow/acp/bist.sdc >"$out/bist.sdc"
+take "$out/bist.sdc" acp/acp_bist.sdc "top constraints, mode bist (func.sdc, then bist.sdc)"
+rm "$out/bist.sdc"
+
+# static IR
+for level in acp_slice acp; do
+    folder=$slice_signoff
+    [ "$level" = acp ] && folder=$top_signoff
+    for rail in VDD VSS; do
+        take "$folder/ir/$rail.log" ir/${level}_$rail.log "$level static IR at virus power, sign-off's run"
+    done
+done
+take "$checks/ir_bound.rpt" ir/acp_ir_bound.rpt "top drop with every feed point at the slice's largest current, make check-ir-bound"
+
+if [ $missing -ne 0 ]; then
+    echo "FAIL  handoff  $missing files missing, see above; $out is incomplete" >&2
+    exit 1
+fi
+echo "PASS  handoff  $(($(wc -l <"$manifest") - 4)) files in $out, commit $commit"
