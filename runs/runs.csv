@@ -29,3 +29,4 @@ top_route_9,2026-12-24,68370ab,acp,final (threshold-voltage ECO for hold and sle
 top_route_10,2026-12-25,9f98b72,acp,final (threshold-voltage ECO for hold and slew; no reroute),33.4,,3.0,0,0,7203
 top_place_3,2026-12-25,7c21039,acp,place (trial global route; views of the placed slice),65.8,0.0,40.7,0,,
 top_route_11,2026-12-25,f74c9b5,acp,detailed route (stopped after 2 passes; views of the slice before its ECO),58.1,,9.2,0,3497,
+slice_route_8,2026-12-25,de9f375,acp_slice,ECO (marker reroute at 54 markers after 14 passes; not finished),,,12.4,0,54,4482
