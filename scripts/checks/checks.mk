@@ -19,10 +19,10 @@ CHECK_PYTHON = openroad -python -exit -no_splash
 # A status other than 1 is a crash or an abort, which prints no verdict of its own.
 check_run = $(1) || { status=$$?; [ $$status -eq 1 ] || echo "FAIL  $(2)  ended with status $$status"; exit 1; }
 
-.PHONY: own-checks check-slvt check-utilization check-channels check-flat-timing check-ir-bound check-ir-sum
+.PHONY: own-checks check-slvt check-utilization check-channels check-flat-timing check-ir-bound check-ir-sum check-spef
 own-checks:
 	@status=0; \
-	for check in check-slvt check-utilization check-channels check-flat-timing check-ir-sum check-bumps; do \
+	for check in check-slvt check-utilization check-channels check-flat-timing check-ir-sum check-spef check-bumps; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -61,4 +61,15 @@ check-flat-timing:
 	@status=0; \
 	( $(call check_run,$(call flat_timing,slow),check-flat-timing slow) ) || status=1; \
 	( $(call check_run,$(call flat_timing,fast),check-flat-timing fast) ) || status=1; \
+	exit $$status
+
+# each level's sign-off SPEF of the three corners against the netlist it was extracted from
+spef_report = python3 scripts/checks/spef_report.py $(1) $(2)/layout/final.v $(1) $(CHECK_REPORTS)/spef_$(1).rpt \
+	$(2)/parasitics/SS.spef $(2)/parasitics/TT.spef $(2)/parasitics/FF.spef
+
+check-spef:
+	@mkdir -p $(CHECK_REPORTS)
+	@status=0; \
+	( $(call check_run,$(call spef_report,acp_slice,$(SLICE_SIGNOFF)),check-spef acp_slice) ) || status=1; \
+	( $(call check_run,$(call spef_report,acp,$(TOP_SIGNOFF)),check-spef acp) ) || status=1; \
 	exit $$status

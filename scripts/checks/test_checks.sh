@@ -72,6 +72,26 @@ expect ir-bound-missing 1 '^FAIL .*missing file .*VDD.tcl' \
 expect make-ir-bound 2 '^FAIL  check-ir-bound ' make --no-print-directory -f $checks/checks.mk check-ir-sum \
     SLICE_SIGNOFF=$cases_ir/slice_torn FEED_POINTS=$cases_ir/feed.toml CHECK_REPORTS=$out
 
+# SPEF against its netlist, with the case's file in the SS place and the good one at TT and FF
+cases_spef=tests/cases/spef
+spef() {
+    local name=$1 status=$2 pattern=$3 spef=$4
+    expect $name $status "$pattern" python3 $checks/spef_report.py sync_pair $cases_spef/sync_pair.v sync_pair \
+        $out/$name.rpt $spef $cases_spef/sync_pair.spef $cases_spef/sync_pair.spef
+}
+spef spef-good 0 '^PASS  check-spef sync_pair  SS/TT/FF 9 D_NET, 0 zero-cap, 0.00434 pF; 9 nets to annotate' $cases_spef/sync_pair.spef
+spef spef-missing-net 1 '^FAIL .* SS: 1 of 9 nets of two or more connections with no D_NET \(_0_\)$' $cases_spef/missing_net.spef
+spef spef-c-unit 1 '^FAIL .* SS: \*C_UNIT 1 FF, wanted 1 PF$' $cases_spef/c_unit.spef
+spef spef-design 1 '^FAIL .* SS: \*DESIGN sync_single, netlist design sync_pair$' $cases_spef/design.spef
+spef spef-no-divider 1 '^FAIL .* SS: no \*DIVIDER line$' $cases_spef/no_divider.spef
+spef spef-zero-cap 1 '^FAIL .* SS: 1 D_NET of zero capacitance with a load \(u_sync.stage\[0\]\)$' $cases_spef/zero_cap.spef
+spef spef-resized 1 '^FAIL .* SS: 1 instances of another cell than the netlist \(_4_ BUFx4f_ASAP7_75t_R' $cases_spef/resized.spef
+spef spef-torn 1 '^FAIL .*torn.spef line 73 unparsed: \*D_NET \*3$' $cases_spef/torn.spef
+spef spef-empty 1 '^FAIL .*empty file .*empty.spef$' $cases_spef/empty.spef
+spef spef-missing 1 '^FAIL .*missing file .*none.spef$' $cases_spef/none.spef
+expect make-spef 2 '^FAIL  check-spef acp  missing file ' make --no-print-directory -f $checks/checks.mk check-spef \
+    SLICE_SIGNOFF=$out/none TOP_SIGNOFF=$out/none CHECK_REPORTS=$out
+
 # the make fragment, and a crash that must not pass
 echo garbage >$out/garbage.odb
 expect make-slvt 2 '^FAIL  check-slvt ' make --no-print-directory -f $checks/checks.mk check-slvt SLICE_FINAL=$out/slvt.odb TOP_FINAL=$top
