@@ -112,7 +112,7 @@ grep -q -- '-period 100 ' $out/tight.sdc || { echo "cannot tighten the clock in 
 
 flat() {
     local name=$1 status=$2 pattern=$3 corner=$4 top_spef=$5 sdc=$6
-    expect $name $status "$pattern" env CHECK_CORNER=$corner CHECK_SDC=$sdc CHECK_REPORT=$out/$name.timing.rpt \
+    expect $name $status "$pattern" env CHECK_MODE=func CHECK_CORNER=$corner CHECK_SDC=$sdc CHECK_REPORT=$out/$name.timing.rpt \
         TOP_NETLIST=$out/top.v TOP_SPEF=$top_spef SLICE_NETLIST=$out/slice.v SLICE_SPEF=$out/slice.spef \
         sta -no_init -no_splash -threads 4 -exit $checks/check_flat_timing.tcl
 }
