@@ -193,6 +193,22 @@ slice-route: $(SLICE)/5_route.odb
 slice-eco: $(SLICE)/5_eco4.odb
 slice-final: $(SLICE)/6_final.odb
 
+# sign-off's IR of the final slice with the grid that it had before its local reinforcement
+# (flow/acp_slice/grid_before.tcl), for the before-and-after tables; the run's GDS stands in
+# only so that the configuration reads, since the IR group judges the database alone
+SLICE_IR_BEFORE = $(SLICE)/ir_before
+SLICE_IR_BEFORE_OUT ?= build/signoff/acp_slice_ir_before
+.PHONY: slice-ir-before
+slice-ir-before: $(SLICE)/6_final.odb
+	mkdir -p $(SLICE_IR_BEFORE)
+	GRID_INPUT=$(SLICE)/6_final.odb GRID_OUTPUT=$(SLICE_IR_BEFORE)/6_final.odb \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/acp_slice/grid_before.tcl \
+	  >$(SLICE_IR_BEFORE)/grid_before.log 2>&1 || { tail -20 $(SLICE_IR_BEFORE)/grid_before.log; exit 1; }
+	grep '^grid_before:' $(SLICE_IR_BEFORE)/grid_before.log
+	ln -sfn $(abspath $(SLICE)/6_final.gds) $(SLICE_IR_BEFORE)/6_final.gds
+	signoff run signoff/acp_slice.toml --only power,ir -D layout=$(SLICE_IR_BEFORE) -j $(NUM_CORES) \
+	  --out $(SLICE_IR_BEFORE_OUT)
+
 # checks of the placed slice, one session a mode
 SLICE_PLACED ?= $(SLICE)/4_place.odb
 SLICE_CHECK = CHECK_ODB=$(abspath $(SLICE_PLACED)) CHECK_MODE=$(1) CHECK_LAYOUT=$(2) \

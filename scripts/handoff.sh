@@ -1,18 +1,18 @@
 #!/usr/bin/env bash
-# usage: scripts/handoff.sh OUT SLICE_LAYOUT SLICE_SIGNOFF TOP_LAYOUT TOP_SIGNOFF VIEWS CHECK_REPORTS RUN
+# usage: scripts/handoff.sh OUT SLICE_LAYOUT SLICE_SIGNOFF TOP_LAYOUT TOP_SIGNOFF VIEWS CHECK_REPORTS RUN SLICE_IR_BEFORE TOP_IR_BEFORE
 set -euo pipefail
-if [ $# -ne 8 ]; then
-    echo "usage: handoff.sh OUT SLICE_LAYOUT SLICE_SIGNOFF TOP_LAYOUT TOP_SIGNOFF VIEWS CHECK_REPORTS RUN" >&2
+if [ $# -ne 10 ]; then
+    echo "usage: handoff.sh OUT SLICE_LAYOUT SLICE_SIGNOFF TOP_LAYOUT TOP_SIGNOFF VIEWS CHECK_REPORTS RUN SLICE_IR_BEFORE TOP_IR_BEFORE" >&2
     exit 2
 fi
-out=$1 slice=$2 slice_signoff=$3 top=$4 top_signoff=$5 views=$6 checks=$7 run=$8
+out=$1 slice=$2 slice_signoff=$3 top=$4 top_signoff=$5 views=$6 checks=$7 run=$8 slice_before=$9 top_before=${10}
 commit=$(git rev-parse --short HEAD)
 if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
     commit="$commit with uncommitted changes"
 fi
 
 rm -rf "$out"
-mkdir -p "$out/acp_slice" "$out/acp" "$out/ir"
+mkdir -p "$out/acp_slice" "$out/acp" "$out/ir" "$out/reports"
 manifest=$out/MANIFEST
 missing=0
 
@@ -64,13 +64,24 @@ rm "$out/bist.sdc"
 
 # static IR
 for level in acp_slice acp; do
-    folder=$slice_signoff
-    [ "$level" = acp ] && folder=$top_signoff
+    folder=$slice_signoff before=$slice_before
+    [ "$level" = acp ] && folder=$top_signoff before=$top_before
     for rail in VDD VSS; do
+        take "$before/ir/$rail.log" ir/${level}_before_$rail.log "$level static IR at virus power before the grid fixes, sign-off's run"
         take "$folder/ir/$rail.log" ir/${level}_$rail.log "$level static IR at virus power, sign-off's run"
     done
 done
 take "$checks/ir_bound.rpt" ir/acp_ir_bound.rpt "top drop with every feed point at the slice's largest current, make check-ir-bound"
+
+# timing on the final extraction
+for level in acp_slice acp; do
+    take "$checks/spef_$level.rpt" reports/spef_$level.rpt "$level SPEF header and annotation against its netlist, make check-spef"
+done
+for mode in func shift bist; do
+    for corner in slow typical fast; do
+        take "$checks/flat_timing_${mode}_$corner.out" reports/flat_timing_${mode}_$corner.txt "flat timing, $mode mode at the $corner corner, make check-flat-timing"
+    done
+done
 
 if [ $missing -ne 0 ]; then
     echo "FAIL  handoff  $missing files missing, see above; $out is incomplete" >&2

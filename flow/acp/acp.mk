@@ -145,23 +145,26 @@ $(TOP)/5_route.odb: $(TOP)/hash/route | $(TOP)/5_cts.odb
 
 # ECO on the routed top, the slice's script with the top's constraints; the shift constraints
 # are left out, since they can't be read over the functional ones
-# hold repaired on the extracted nets too, in ps (route 6: +9.3 at global route, -26 extracted)
-TOP_ECO_HOLD_MARGIN ?= 10
-# Every signal net is routed again: with only the changed ones, run 7's router stopped in pin
-# access (DRT-1231) in its third pass on kept nets, three times, each after 43 minutes of passes.
-# The routing stage's later passes took 2 minutes each, so the ECO routes 21; but on run 7 this
-# ECO's passes took 27 to 12 minutes each and stood at 9,249 markers after five (the routing
-# stage: 586), and it was stopped (runs/top_route_7.rst).
-TOP_ECO_REROUTE := all
+# Run 7 routed every signal net again, since with only the changed ones its router had stopped
+# in pin access (DRT-1231); its passes then took 27 to 12 minutes each and stood at 9,249
+# markers after five, and it was stopped (runs/top_route_7.rst). eco.tcl has since learnt to
+# route again the nets of a pin without access and go on.
+# On the 550 um die the threshold-voltage ECO left two endpoints under 0 ps, -1.30 and -0.23 ps,
+# with the next at +3.04 ps, and sign-off read the same two (-1.25 ps in shift, -0.23 ps in
+# func). The ECO now follows it (TOP_ECO_INPUT = 5_hold) with a hold margin of 1 ps, so that it
+# buffers only those, and routes again only the changed nets.
+TOP_ECO_INPUT ?= 5_hold
+TOP_ECO_HOLD_MARGIN := 1
+TOP_ECO_REROUTE := changed
 TOP_ECO_END_ITERATION ?= 20
-$(TOP)/hash/eco: $(TOP)/5_route.odb FORCE
-	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extracted.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_ECO_REROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_ITERATION))
+$(TOP)/hash/eco: $(TOP)/$(TOP_ECO_INPUT).odb FORCE
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/eco.tcl flow/common/extracted.tcl flow/common/extract.tcl,$(SPINE_WIDTH) $(TOP_ECO_INPUT) $(TOP_ECO_REROUTE) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_END_ITERATION))
 
-$(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/5_route.odb
-	cp $(TOP)/5_route.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP)/5_route.sdc $(TOP_RESULTS)/5_route.sdc
+$(TOP)/5_eco.odb: $(TOP)/hash/eco | $(TOP)/$(TOP_ECO_INPUT).odb
+	cp $(TOP)/$(TOP_ECO_INPUT).odb $(TOP_RESULTS)/$(TOP_ECO_INPUT).odb
+	cp $(TOP)/$(TOP_ECO_INPUT).sdc $(TOP_RESULTS)/$(TOP_ECO_INPUT).sdc
 	ECO_REPORTS=$(CURDIR)/$(TOP)/reports ECO_FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
-	  ECO_SHIFT_SDC= ECO_REROUTE=$(TOP_ECO_REROUTE) \
+	  ECO_INPUT=$(TOP_ECO_INPUT) ECO_SHIFT_SDC= ECO_REROUTE=$(TOP_ECO_REROUTE) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_END_ITERATION=$(TOP_ECO_END_ITERATION) \
 	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	cp $(TOP_RESULTS)/5_eco.sdc $(TOP)/5_eco.sdc
@@ -189,9 +192,9 @@ $(TOP)/5_hold.odb: $(TOP)/hash/hold | $(TOP)/$(TOP_HOLD_VT_INPUT).odb
 	cp $(TOP_RESULTS)/5_hold.sdc $(TOP)/5_hold.sdc
 	cp $(TOP_RESULTS)/5_hold.odb $@
 
-# The final stage takes the hold ECO's database; TOP_FINAL_INPUT=5_route takes the routing
-# stage's, and TOP_FINAL_INPUT=5_eco the routed ECO's (make top-eco).
-TOP_FINAL_INPUT ?= 5_hold
+# The final stage takes the routed ECO's database; TOP_FINAL_INPUT=5_hold takes the
+# threshold-voltage ECO's, and TOP_FINAL_INPUT=5_route the routing stage's.
+TOP_FINAL_INPUT ?= 5_eco
 $(TOP)/hash/final: $(TOP)/$(TOP_FINAL_INPUT).odb $(SLICE_GDS) FORCE
 	$(call content_hash,$< $(SLICE_GDS) $(TOP_BACKEND_INPUTS) flow/acp/pre_final_report.tcl,$(SPINE_WIDTH))
 
@@ -209,6 +212,22 @@ top-hold: $(TOP)/5_hold.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb
+
+# sign-off's IR of the final top with its first grid of M8 and M9 (pairs every 10 um), rebuilt by
+# flow/acp/pdn.tcl on a copy of the final database, for the before-and-after tables; the other
+# files of the run are the final top's
+TOP_IR_BEFORE = $(TOP)/ir_before
+TOP_IR_BEFORE_OUT ?= build/signoff/acp_ir_before
+TOP_SIGNOFF_VARS ?=
+.PHONY: top-ir-before
+top-ir-before: $(TOP)/6_final.odb
+	mkdir -p $(TOP_IR_BEFORE)
+	TOP_BUILD=$(CURDIR)/$(TOP_IR_BEFORE) SPINE_WIDTH=$(SPINE_WIDTH) GRID_INPUT=$(TOP)/6_final.odb \
+	  GRID_OUTPUT=$(TOP_IR_BEFORE)/6_final.odb openroad -exit -no_splash -threads $(TOP_THREADS) flow/acp/pdn.tcl \
+	  >$(TOP_IR_BEFORE)/grid_before.log 2>&1 || { tail -20 $(TOP_IR_BEFORE)/grid_before.log; exit 1; }
+	for file in views 1_synth.v 6_final.gds; do ln -sfn $(abspath $(TOP))/$$file $(TOP_IR_BEFORE)/$$file; done
+	signoff run signoff/acp.toml --only power,ir -D layout=$(TOP_IR_BEFORE) $(TOP_SIGNOFF_VARS) -j $(NUM_CORES) \
+	  --out $(TOP_IR_BEFORE_OUT)
 
 # sign-off's bump list (the [power] sources in signoff/acp.toml), written from the top's die by
 # scripts/bumps.py; check-bumps fails where the committed list is not the one that the die gives
@@ -230,4 +249,5 @@ HANDOFF ?= build/handoff
 HANDOFF_RUN ?= unnamed
 .PHONY: handoff
 handoff:
-	scripts/handoff.sh $(HANDOFF) $(SLICE) $(SLICE_SIGNOFF) $(TOP) $(TOP_SIGNOFF) $(TOP)/views $(CHECK_REPORTS) $(HANDOFF_RUN)
+	scripts/handoff.sh $(HANDOFF) $(SLICE) $(SLICE_SIGNOFF) $(TOP) $(TOP_SIGNOFF) $(TOP)/views $(CHECK_REPORTS) $(HANDOFF_RUN) \
+	  $(SLICE_IR_BEFORE_OUT) $(TOP_IR_BEFORE_OUT)

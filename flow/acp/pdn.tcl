@@ -1,5 +1,14 @@
 set build $::env(TOP_BUILD)
-read_db $build/2_floorplan.odb
+
+# The before-fixes IR run builds the first grid again on the final database
+# (make top-ir-before): its M8 and M9 replace the ones below, nothing else changes.
+set before [info exists ::env(GRID_OUTPUT)]
+if {$before} {
+  read_db $::env(GRID_INPUT)
+  pdngen -ripup
+} else {
+  read_db $build/2_floorplan.odb
+}
 
 # The core is narrowed to the spine while the grid is made, so that the straps below M8 stay
 # off the slices, and widened again after, because the placer refuses a block wider than it.
@@ -25,14 +34,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on top route 10), against the top's 2.0%, in the die's corners far from a bump of the rail.
 # The straps are now 1.45 um every 2.5 um, 1.8 times the metal a net, 1.05 um apart (the deck
 # wants 1 um beside wide M8 and M9, and 2 um is their widest).
+set straps {-width 1.45 -spacing 1.05 -pitch 5}
+if {$before} { set straps {-width 1.6 -spacing 3.4 -pitch 10} }
 define_pdn_grid -name spine -voltage_domains CORE
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid spine -layer M8 -width 1.45 -spacing 1.05 -pitch 5 -offset 1.96 -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid spine -layer M9 -width 1.45 -spacing 1.05 -pitch 5 -offset 2.5 -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid spine -layer M8 {*}$straps -offset 1.96 -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid spine -layer M9 {*}$straps -offset 2.5 -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
@@ -42,7 +53,7 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # slices: M9 over them, joined to their M7 supply pins through the spine's M8
 define_pdn_grid -name slices -macro -cells acp_slice -halo {0 0 0 0} -voltage_domains CORE
-add_pdn_stripe -grid slices -layer M9 -width 1.45 -spacing 1.05 -pitch 5 -offset 2.5 -starts_with POWER
+add_pdn_stripe -grid slices -layer M9 {*}$straps -offset 2.5 -starts_with POWER
 add_pdn_stripe -grid slices -layer M9 -width 1.3 -spacing 3.7 -pitch 10 -offset 5.0 -starts_with GROUND
 add_pdn_connect -grid slices -layers {M7 M8}
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
@@ -125,6 +136,9 @@ proc clear_m5_pins {} {
   }
   puts "M5 pins: $moved of [llength $pins] moved off the straps"
 }
-clear_m5_pins
-
-write_db $build/3_pdn.odb
+if {$before} {
+  write_db $::env(GRID_OUTPUT)
+} else {
+  clear_m5_pins
+  write_db $build/3_pdn.odb
+}

@@ -155,6 +155,12 @@ dict for {net pins} $loads {
   foreach iterm [[dict get $db_nets $net] getITerms] {
     if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getLocation] }
   }
+  # A port drives the top's event bus across a slice, where no buffer can stand, so such a net
+  # is only reported (top route 12: evt_data[32], 401 ps at its load at x = 204 um).
+  if {$driver eq "" && [llength [[dict get $db_nets $net] getBTerms]]} {
+    puts "eco: $net is driven by a port, left as it is with [llength $pins] loads over the slew limit"
+    continue
+  }
   if {$driver eq ""} { error "eco: no cell drives $net" }
   set n [llength $pins]
   set x [expr {($sx / $n + [lindex $driver 0]) / 2.0 / $dbu}]

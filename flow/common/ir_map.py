@@ -1,14 +1,15 @@
-# usage: python3 flow/common/ir_map.py OUT.png SUPPLY_V VDD.voltage.csv VSS.voltage.csv
+# usage: python3 flow/common/ir_map.py OUT.png SUPPLY_V VDD.voltage.csv VSS.voltage.csv [FULL_SCALE_MV]
 # Draws each rail's static drop as a map (1 um bins, worst node of each bin), VDD left and
 # VSS right, white for no drop and dark red for the worst drop of either rail, and prints the
-# worst instances of each rail.
+# worst instances of each rail. A full scale given in mV is shared by the maps of a before-and-after
+# pair, so that their colours compare.
 import csv
 import struct
 import sys
 import zlib
 
-if len(sys.argv) != 5:
-    sys.exit("usage: ir_map.py OUT.png SUPPLY_V VDD.voltage.csv VSS.voltage.csv")
+if len(sys.argv) not in (5, 6):
+    sys.exit("usage: ir_map.py OUT.png SUPPLY_V VDD.voltage.csv VSS.voltage.csv [FULL_SCALE_MV]")
 png, supply = sys.argv[1], float(sys.argv[2])
 BIN = 1.0
 SCALE = 4
@@ -35,6 +36,11 @@ for path, ground in ((sys.argv[3], False), (sys.argv[4], True)):
 width = max(x for drops in maps for x, _ in drops) + 1
 height = max(y for drops in maps for _, y in drops) + 1
 peak = max(max(drops.values()) for drops in maps)
+if len(sys.argv) == 6:
+    scale = float(sys.argv[5]) / 1000
+    if scale < peak:
+        sys.exit(f"full scale {sys.argv[5]} mV is below the worst drop, {1000 * peak:.2f} mV")
+    peak = scale
 gap = 4
 rows = []
 for y in reversed(range(height)):
