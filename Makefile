@@ -195,7 +195,8 @@ slice-final: $(SLICE)/6_final.odb
 
 # sign-off's IR of the final slice with the grid that it had before its local reinforcement
 # (flow/acp_slice/grid_before.tcl), for the before-and-after tables; the run's GDS stands in
-# only so that the configuration reads, since the IR group judges the database alone
+# only so that the configuration reads, since the IR group judges the database alone. The run is
+# a measurement: the target passes once power passed and IR measured, whatever the drop.
 SLICE_IR_BEFORE = $(SLICE)/ir_before
 SLICE_IR_BEFORE_OUT ?= build/signoff/acp_slice_ir_before
 .PHONY: slice-ir-before
@@ -207,7 +208,10 @@ slice-ir-before: $(SLICE)/6_final.odb
 	grep '^grid_before:' $(SLICE_IR_BEFORE)/grid_before.log
 	ln -sfn $(abspath $(SLICE)/6_final.gds) $(SLICE_IR_BEFORE)/6_final.gds
 	signoff run signoff/acp_slice.toml --only power,ir -D layout=$(SLICE_IR_BEFORE) -j $(NUM_CORES) \
-	  --out $(SLICE_IR_BEFORE_OUT)
+	  --out $(SLICE_IR_BEFORE_OUT) \
+	  || true
+	@python3 -c "import json, sys; checks = json.load(open('$(SLICE_IR_BEFORE_OUT)/report.json'))['checks']; \
+	  sys.exit(0 if checks['ir']['status'] in ('pass', 'fail') and checks['power']['status'] == 'pass' else 'IR run did not complete')"
 
 # checks of the placed slice, one session a mode
 SLICE_PLACED ?= $(SLICE)/4_place.odb

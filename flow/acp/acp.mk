@@ -215,7 +215,7 @@ top-final: $(TOP)/6_final.odb
 
 # sign-off's IR of the final top with its first grid of M8 and M9 (pairs every 10 um), rebuilt by
 # flow/acp/pdn.tcl on a copy of the final database, for the before-and-after tables; the other
-# files of the run are the final top's
+# files of the run are the final top's, and the target passes once power passed and IR measured
 TOP_IR_BEFORE = $(TOP)/ir_before
 TOP_IR_BEFORE_OUT ?= build/signoff/acp_ir_before
 TOP_SIGNOFF_VARS ?=
@@ -227,7 +227,10 @@ top-ir-before: $(TOP)/6_final.odb
 	  >$(TOP_IR_BEFORE)/grid_before.log 2>&1 || { tail -20 $(TOP_IR_BEFORE)/grid_before.log; exit 1; }
 	for file in views 1_synth.v 6_final.gds; do ln -sfn $(abspath $(TOP))/$$file $(TOP_IR_BEFORE)/$$file; done
 	signoff run signoff/acp.toml --only power,ir -D layout=$(TOP_IR_BEFORE) $(TOP_SIGNOFF_VARS) -j $(NUM_CORES) \
-	  --out $(TOP_IR_BEFORE_OUT)
+	  --out $(TOP_IR_BEFORE_OUT) \
+	  || true
+	@python3 -c "import json, sys; checks = json.load(open('$(TOP_IR_BEFORE_OUT)/report.json'))['checks']; \
+	  sys.exit(0 if checks['ir']['status'] in ('pass', 'fail') and checks['power']['status'] == 'pass' else 'IR run did not complete')"
 
 # sign-off's bump list (the [power] sources in signoff/acp.toml), written from the top's die by
 # scripts/bumps.py; check-bumps fails where the committed list is not the one that the die gives
