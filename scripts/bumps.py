@@ -1,4 +1,4 @@
-# usage: openroad -python -exit scripts/bumps.py TOP.odb TOML
+# usage: openroad -python -exit scripts/bumps.py TOP.odb TOML [first]
 # Writes the bump list of the top (the [power] sources of sign-off's IR run) into TOML, between
 # the lines '# bumps: begin' and '# bumps: end', from the die of the top's database.
 #
@@ -7,7 +7,8 @@
 # every 2.5 um, VDD centred 2.5 and 7.5 um past each multiple of 10 um and VSS on multiples of
 # 5 um, so a VDD pad at x covers the four VDD straps from x - 7.5 to x + 7.5 and a VSS pad the
 # three VSS straps from x - 5 to x + 5, each fed at three points along the pad (its centre and
-# 6 um either side).
+# 6 um either side). With "first" the list is that of the top's first grid, for its before-fixes
+# IR run: pairs every 10 um, VDD 2.5 and VSS 7.5 um past each multiple of 10 um, two straps a pad.
 import sys
 
 import odb
@@ -17,6 +18,8 @@ STRAP_PITCH = 10.0
 OFFSETS = {"VDD": (-7.5, -2.5, 2.5, 7.5), "VSS": (-5.0, 0.0, 5.0)}
 RESIDUES = {"VDD": (2.5, 7.5), "VSS": (0.0, 5.0)}
 ALONG = (-6.0, 0.0, 6.0)
+FIRST_OFFSETS = {"VDD": (-2.5, 7.5), "VSS": (-7.5, 2.5)}
+FIRST_RESIDUES = {"VDD": (2.5,), "VSS": (7.5,)}
 BEGIN, END = "# bumps: begin", "# bumps: end"
 
 
@@ -25,8 +28,11 @@ def fmt(value):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: bumps.py TOP.odb TOML")
+    if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["first"]):
+        sys.exit("usage: bumps.py TOP.odb TOML [first]")
+    first_grid = sys.argv[3:] == ["first"]
+    offsets = FIRST_OFFSETS if first_grid else OFFSETS
+    residues = FIRST_RESIDUES if first_grid else RESIDUES
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
@@ -46,9 +52,9 @@ def main():
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
             x, y = 25 + PITCH * i, 25 + PITCH * j
             pad = []
-            for offset in OFFSETS[net]:
+            for offset in offsets[net]:
                 strap = x + offset
-                if min(abs((strap % STRAP_PITCH) - residue) for residue in RESIDUES[net]) > 1e-6:
+                if min(abs((strap % STRAP_PITCH) - residue) for residue in residues[net]) > 1e-6:
                     sys.exit(f"bumps.py: {net} pad at {x} um misses its straps")
                 pad += [(strap, y + d) for d in ALONG]
             sources[net].append(pad)
@@ -59,6 +65,7 @@ def main():
         f"# 16 um pads on a 50 um grid: {columns} columns and {rows} rows, {columns * rows} bumps, over the "
         f"{fmt(width)} x {fmt(height)} um die.",
         "# VDD where column and row add up to an even number. Each pad feeds the M9 straps of its net",
+        "# that run under it (two of each), at three points along the pad." if first_grid else
         "# that run under it (four of VDD, three of VSS), at three points along the pad.",
         "[power]",
     ]

@@ -215,7 +215,8 @@ top-final: $(TOP)/6_final.odb
 
 # sign-off's IR of the final top with its first grid of M8 and M9 (pairs every 10 um), rebuilt by
 # flow/acp/pdn.tcl on a copy of the final database, for the before-and-after tables; the other
-# files of the run are the final top's, and the target passes once power passed and IR measured
+# files of the run are the final top's, its bump list that of the first grid (scripts/bumps.py
+# with 'first'), and the target passes once power passed and IR measured
 TOP_IR_BEFORE = $(TOP)/ir_before
 TOP_IR_BEFORE_OUT ?= build/signoff/acp_ir_before
 TOP_SIGNOFF_VARS ?=
@@ -226,7 +227,9 @@ top-ir-before: $(TOP)/6_final.odb
 	  GRID_OUTPUT=$(TOP_IR_BEFORE)/6_final.odb openroad -exit -no_splash -threads $(TOP_THREADS) flow/acp/pdn.tcl \
 	  >$(TOP_IR_BEFORE)/grid_before.log 2>&1 || { tail -20 $(TOP_IR_BEFORE)/grid_before.log; exit 1; }
 	for file in views 1_synth.v 6_final.gds; do ln -sfn $(abspath $(TOP))/$$file $(TOP_IR_BEFORE)/$$file; done
-	signoff run signoff/acp.toml --only power,ir -D layout=$(TOP_IR_BEFORE) $(TOP_SIGNOFF_VARS) -j $(NUM_CORES) \
+	cp signoff/acp.toml $(TOP_IR_BEFORE)/acp.toml
+	openroad -python -exit scripts/bumps.py $(TOP_IR_BEFORE)/6_final.odb $(TOP_IR_BEFORE)/acp.toml first
+	signoff run $(TOP_IR_BEFORE)/acp.toml --only power,ir -D layout=$(TOP_IR_BEFORE) $(TOP_SIGNOFF_VARS) -j $(NUM_CORES) \
 	  --out $(TOP_IR_BEFORE_OUT) \
 	  || true
 	@python3 -c "import json, sys; checks = json.load(open('$(TOP_IR_BEFORE_OUT)/report.json'))['checks']; \
@@ -252,5 +255,5 @@ HANDOFF ?= build/handoff
 HANDOFF_RUN ?= unnamed
 .PHONY: handoff
 handoff:
-	scripts/handoff.sh $(HANDOFF) $(SLICE) $(SLICE_SIGNOFF) $(TOP) $(TOP_SIGNOFF) $(TOP)/views $(CHECK_REPORTS) $(HANDOFF_RUN) \
+	scripts/handoff.sh $(HANDOFF) $(SLICE) $(SLICE_SIGNOFF) $(TOP) $(TOP_SIGNOFF) $(TOP)/views $(CHECK_REPORTS) "$(HANDOFF_RUN)" \
 	  $(SLICE_IR_BEFORE_OUT) $(TOP_IR_BEFORE_OUT)

@@ -21,7 +21,7 @@ $(GLS)/cells/asap7_cells.v: scripts/gls/cells.sh
 $(GLS)/cells/asap7_combinational.v: scripts/gls/cells.sh
 	scripts/gls/cells.sh $@ combinational
 
-.PHONY: scan-sim xprop-sim bist-sim gate-sims gls-netlists gls-test
+.PHONY: scan-sim xprop-sim bist-sim bist-fault-sim gate-sims gls-netlists gls-test
 
 scan-sim: $(GLS_CELLS)
 	$(GLS_RUN) scan $(GLS)/scan $(GLS_TOP_NETLIST) $(GLS_SLICE_NETLIST)
@@ -36,11 +36,25 @@ xprop-sim: $(GLS_CELLS)
 bist-sim: $(GLS_CELLS)
 	$(GLS_RUN) bist $(GLS)/bist $(GLS_TOP_NETLIST) $(GLS_SLICE_NETLIST)
 
+# BIST with bit 7 of slice 2's link SRAM stuck at 1: passes when BIST reports that SRAM's fail bit
+# (bit 9 of the result) and no other; BIST_FAULT= runs it without the fault, which must fail
+BIST_FAULT ?= +sram_stuck=u_slice2.u_link_ram +sram_stuck_bit=7
+bist-fault-sim: $(GLS_CELLS)
+	@mkdir -p $(GLS)
+	@$(GLS_RUN) bist $(GLS)/bist_fault $(GLS_TOP_NETLIST) $(GLS_SLICE_NETLIST) \
+	  $(BIST_FAULT) >$(GLS)/bist_fault.txt 2>&1 || true; \
+	line=$$(grep -E '^(PASS|FAIL) bist-sim' $(GLS)/bist_fault.txt | tail -1 || true); \
+	case "$$line" in \
+	  "FAIL bist-sim: fail bits 00200,"*) echo "PASS bist-fault-sim: u_slice2.u_link_ram bit 7 stuck at 1 found, $${line#FAIL bist-sim: }";; \
+	  *) echo "FAIL bist-fault-sim: wanted fail bits 00200, got '$$line', see $(GLS)/bist_fault.txt"; exit 1;; \
+	esac
+
 gate-sims: $(GLS_CELLS)
 	status=0; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xprop-sim || status=1; \
 	$(MAKE) --no-print-directory bist-sim || status=1; \
+	$(MAKE) --no-print-directory bist-fault-sim || status=1; \
 	exit $$status
 
 # netlists from databases of earlier stages, for runs before the final netlists exist
