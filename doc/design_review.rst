@@ -289,3 +289,21 @@ freeze, which makes the die 550 x 200.032 um.
        outline.
      - ``make check-floorplan``, which checks the slice's outline of
        200 x 100 um, and ``make check-bumps``
+   * - 24
+     - The upper slices stand 0.032 um above the lower ones, so that their
+       M4 pins fall on the top's tracks, and each slice's M7 supply pins
+       run to its edge. A pin of the lower slice and the same pin of the
+       upper one then end 32 nm apart, under the 40 nm spacing of M7.
+     - serious
+     - Open. A bridge of the pin's own net across the seam, drawn by the
+       top's grid, would close each gap.
+     - sign-off's drc, which found 16 markers in its sampled windows in top
+       route 12
+   * - 25
+     - An input bus that crosses a slice on an M6 band has no repeater
+       before the spine. One bit, ``evt_data[32]``, carries 51.8 fF where
+       its neighbours carry 18.6 to 35.4 fF, and its load at the spine
+       sees 401 ps of slew at SS against the 320 ps limit.
+     - serious
+     - Open. The cause of the extra capacitance is not yet found.
+     - sign-off's electrical check (top route 12)

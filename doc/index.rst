@@ -11,5 +11,6 @@ top.
    spec
    interface
    integration
+   ir
    design_review
    models

@@ -387,13 +387,14 @@ the kit's cell models, a 50 ps clock-to-output on the register models so that
 zero-delay clock buffers do not race, and SRAM models in ``tb/models`` that
 write plainly and read the old word. No SDF is applied.
 
-.. table:: Gate-level runs (routed slice netlist, placed top netlist)
+.. table:: Gate-level runs (final netlists of slice route 9 and top route 12)
 
    ==========  ===============================================  ==========================================
    run         checks                                           result
    ==========  ===============================================  ==========================================
    scan-sim    each chain traced in the netlist, then shifted   20 chains, lengths 1,257 to 1,258 in the
-               with an alternating pattern, a walking one and   slices, 3,674 and 324 in the top; passed
+               with an alternating pattern, a walking one and   slices, 3,674 to 3,675 and 324 in the
+                                                                top, 3,931 shift cycles; passed
                a random tail; the distance and every bit are    (Verilator, and once in Icarus four-state)
                checked against the traced length and inversion
    xprop-sim   after reset, idle cycles, table loads and 40     0 unknown of 21,227 samples, on the RTL
@@ -412,8 +413,22 @@ The four-state run found 661 unknown control samples in the RTL, where the
 round robin of the merges indexed its requests through a signed size cast.
 Verilator, which runs the bench, had read the index as unsigned. The index is
 now an unsigned variable and the run passes. Scan capture is not simulated,
-``scan_out`` is not part of the unknown check, and the top netlist is still
-the placed one.
+``scan_out`` is not part of the unknown check. The stuck-bit run of the
+gate-level BIST exists only as the failing case of ``test_gls.sh``; it is not
+yet a run of ``make gate-sims`` with its fail bit named and recorded.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` times both final netlists linked together, each
+level's SPEF of the corner read in (the slice's once for each instance), in
+every mode at every corner, one sta session each. In the shift mode 9,152 of
+the top's registers sit behind clock gates through which sta passes no rising
+edge of ``clk`` while ``test_mode`` holds the gate open, so the flat run does
+not time their shift paths. Sign-off's own shift timing of each level does.
+``make check-spef`` holds each level's sign-off SPEF against its netlist
+(header, units, design name, every net with two or more connections
+annotated, no zero capacitance on a loaded net).
 
 Not checked
 -----------

@@ -30,3 +30,5 @@ top_route_10,2026-12-25,9f98b72,acp,final (threshold-voltage ECO for hold and sl
 top_place_3,2026-12-25,7c21039,acp,place (trial global route; views of the placed slice),65.8,0.0,40.7,0,,
 top_route_11,2026-12-25,f74c9b5,acp,detailed route (stopped after 2 passes; views of the slice before its ECO),58.1,,9.2,0,3497,
 slice_route_8,2026-12-25,de9f375,acp_slice,ECO (marker reroute at 54 markers after 14 passes; not finished),,,12.4,0,54,4482
+slice_route_9,2026-12-25,b70a5b2,acp_slice,final (marker stage 5_eco4; SIGNOFF PASS),34.9,,12.6,0,0,4482
+top_route_12,2026-12-25,470ca7c,acp,final from the threshold-voltage ECO (routed ECO not finished; SIGNOFF FAIL: hold 3 endpoints; slew 1 pin; M7.S.2 at the slice seam),29.6,,-1.25,0,16,7269

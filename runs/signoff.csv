@@ -13,19 +13,19 @@ acp,bench_virus_phase2_records_per_kcycle,985
 acp,bench_virus_phase2_start_ns,7263
 acp,bench_virus_records_per_kcycle,985
 acp,bench_virus_start_ns,7263
-acp,cell_area_um2,7203.35
-acp,core_area_um2,89541.9
-acp,die_area_um2,90014.4
+acp,cell_area_um2,7269.18
+acp,core_area_um2,109443
+acp,die_area_um2,110018
 acp,excepted_endpoints,2284
 acp,exceptions,22
-acp,hold_slack_ns,0.003017
+acp,hold_slack_ns,-0.00125
 acp,max_delays_ns,11.25
 acp,period_ns,1.25
-acp,power_mw,131.349
-acp,setup_slack_ns,0.033404
+acp,power_mw,131.404
+acp,setup_slack_ns,0.029602
 acp,synth_cells,30856
 acp,timed_endpoints,73608
-acp,wire_length_um,485406
+acp,wire_length_um,502619
 acp_slice,bench_cycles,7210
 acp_slice,bench_events_per_kcycle,1000
 acp_slice,bench_virus_credits_per_kcycle,985
@@ -40,15 +40,15 @@ acp_slice,bench_virus_phase2_records_per_kcycle,985
 acp_slice,bench_virus_phase2_start_ns,7263
 acp_slice,bench_virus_records_per_kcycle,985
 acp_slice,bench_virus_start_ns,7263
-acp_slice,cell_area_um2,4591.65
-acp_slice,core_area_um2,14712.1
-acp_slice,die_area_um2,15000
+acp_slice,cell_area_um2,4481.82
+acp_slice,core_area_um2,19648.2
+acp_slice,die_area_um2,20000
 acp_slice,excepted_endpoints,16
 acp_slice,exceptions,7
-acp_slice,hold_slack_ns,0.015292
+acp_slice,hold_slack_ns,0.012595
 acp_slice,period_ns,1.25
-acp_slice,power_mw,28.1662
-acp_slice,setup_slack_ns,0.00864
+acp_slice,power_mw,28.1683
+acp_slice,setup_slack_ns,0.03493
 acp_slice,synth_cells,28409
 acp_slice,timed_endpoints,32332
-acp_slice,wire_length_um,271366
+acp_slice,wire_length_um,252194
