@@ -305,5 +305,8 @@ freeze, which makes the die 550 x 200.032 um.
        its neighbours carry 18.6 to 35.4 fF, and its load at the spine
        sees 401 ps of slew at SS against the 320 ps limit.
      - serious
-     - Open. The cause of the extra capacitance is not yet found.
+     - Open. The bit runs between two others on neighbouring M6 tracks for
+       the length of the band (23.2 and 22.9 fF of coupling). A
+       double-spacing rule on the bus nets across the slices would remove
+       most of it.
      - sign-off's electrical check (top route 12)

@@ -121,8 +121,12 @@ Sign-off
 The slew miss is the load of the input ``evt_data[32]``, a BUFx16f at
 x 204 um that the port reaches across ``u_slice0`` on the M6 band. Its SPEF
 gives the net 51.8 fF, against 18.6 to 35.4 fF for ``evt_data[28]`` to
-``[34]`` with about the same 2.5 kOhm; the extra capacitance is not yet
-explained. The DRC miss lies at the seam between the lower and upper slices,
+``[34]`` with about the same 2.5 kOhm. It runs between ``evt_data[30]`` and
+``[33]`` on neighbouring M6 tracks across the band, with 23.2 and 22.9 fF of
+coupling to them and 5.5 fF to ground, and timing counts the coupling as
+grounded; ``evt_data[31]`` has no neighbour and 18.8 fF. Wider spacing for
+the bus nets across the slices (a non-default rule) would take the coupling
+off. The DRC miss lies at the seam between the lower and upper slices,
 where each slice's M7 supply pins run to its edge and the two slices stand
 32 nm apart; a bridge of the pin's own net across the seam would close it.
 The hold misses are those that the threshold-voltage ECO left.
