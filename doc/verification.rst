@@ -413,9 +413,13 @@ The four-state run found 661 unknown control samples in the RTL, where the
 round robin of the merges indexed its requests through a signed size cast.
 Verilator, which runs the bench, had read the index as unsigned. The index is
 now an unsigned variable and the run passes. Scan capture is not simulated,
-``scan_out`` is not part of the unknown check. The stuck-bit run of the
-gate-level BIST exists only as the failing case of ``test_gls.sh``; it is not
-yet a run of ``make gate-sims`` with its fail bit named and recorded.
+``scan_out`` is not part of the unknown check.
+
+``make bist-fault-sim``, part of ``make gate-sims``, runs the same BIST with
+bit 7 of ``u_slice2.u_link_ram`` stuck at 1 and passes only when the result
+names that SRAM alone (fail bits 00200). On the final netlists of top route
+12 it found the fault in 2,904 cycles. Run with ``BIST_FAULT=`` (no fault) it
+failed, reading fail bits 00000.
 
 Flat timing
 -----------

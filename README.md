@@ -67,7 +67,7 @@ also needs OpenROAD-flow-scripts (in /opt/orfs), OpenROAD, OpenSTA, Yosys, Veril
   swap stage's database instead, as top route 12 did).
 - `make own-checks` runs the project's own layout checks: SLVT share, utilization, channels, flat timing of both
   levels in every mode and corner, the SPEF of both levels against their netlists, the summed IR drop with the top's
-  feed-point bound, and the bump list. `make gate-sims` runs the scan shift, unknowns and BIST simulations on the final
+  feed-point bound, and the bump list. `make gate-sims` runs the scan shift, unknowns, BIST and stuck-bit BIST simulations on the final
   netlists. `make signoff` builds every level from a clean checkout and runs all of these with each level's `signoff
   run`.
 - `make slice-ir-before` and `make top-ir-before` run sign-off's power and IR groups on the final databases with each
