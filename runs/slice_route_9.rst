@@ -40,7 +40,7 @@ names. Each attempt, on 8 threads unless noted:
      - outcome
    * - the named nets and those of every cell within 1 um (212)
      - 4077 1447 1153 709 ... 54 38 22 20 20
-     - 20 after 18 passes, stopped when the last session ended
+     - 20 after 18 passes, then stopped
    * - the named nets (4)
      - 150 54 36 14 14 3 3 3
      - the same 3 through every later pass, stopped
