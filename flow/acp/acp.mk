@@ -192,9 +192,52 @@ $(TOP)/5_hold.odb: $(TOP)/hash/hold | $(TOP)/$(TOP_HOLD_VT_INPUT).odb
 	cp $(TOP_RESULTS)/5_hold.sdc $(TOP)/5_hold.sdc
 	cp $(TOP_RESULTS)/5_hold.odb $@
 
-# The final stage takes the routed ECO's database; TOP_FINAL_INPUT=5_hold takes the
-# threshold-voltage ECO's, and TOP_FINAL_INPUT=5_route the routing stage's.
-TOP_FINAL_INPUT ?= 5_eco
+# Threshold-voltage ECO by sign-off's modes and corners (flow/common/mode_vt_stage.tcl), after
+# the hold stage: each job times one mode at one corner alone, as sign-off does. Top route 13's
+# hold stage read setup at -3.76 ps where sign-off read -6.65 ps (cpl_data[35], func and bist at
+# SS), and sign-off's shift hold miss at FF (-0.19 ps, scan_in[18] to a producer-index scan
+# input) was not among its paths, since the flow's constraints take scan_in as a false path.
+# Jobs are mode:corner:check:margin (ps). Setup alone: with the ICG condition taken out of the
+# stage's libraries the stage read sign-off's -0.19 ps at scan_in[18] too, but its one remedy
+# by threshold voltage, the capturing scan flop to RVT, read +1.39 ps at FF and -1.09 ps at SS
+# (it read +0.28 ps there as LVT): every cell on the path before it is RVT already.
+TOP_VT_INPUT ?= 5_hold
+TOP_VT_JOBS := func:slow:setup:5 bist:slow:setup:5
+TOP_VT_GUARD := 3
+TOP_VT_SLEW_LIMIT := 300
+$(TOP)/hash/vt: $(TOP)/$(TOP_VT_INPUT).odb FORCE
+	$(call content_hash,$< $(TOP_SDC) $(TOP)/views/acp_slice_slow.lib $(TOP)/views/acp_slice_fast.lib flow/common/mode_vt_stage.tcl flow/common/mode_vt.tcl flow/common/extract.tcl,$(TOP_VT_INPUT) $(TOP_VT_JOBS) $(TOP_VT_GUARD) $(TOP_VT_SLEW_LIMIT))
+
+$(TOP)/5_vt.odb: $(TOP)/hash/vt | $(TOP)/$(TOP_VT_INPUT).odb
+	cp $(TOP)/$(TOP_VT_INPUT).odb $(TOP_RESULTS)/$(TOP_VT_INPUT).odb
+	MODE_VT_INPUT=$(TOP_VT_INPUT) MODE_VT_JOBS="$(TOP_VT_JOBS)" MODE_VT_GUARD=$(TOP_VT_GUARD) \
+	  MODE_VT_SLEW_LIMIT=$(TOP_VT_SLEW_LIMIT) MODE_VT_REPORTS=$(CURDIR)/$(TOP)/reports \
+	  MODE_VT_SDC_func=$(CURDIR)/flow/acp/func.sdc MODE_VT_SDC_shift=$(CURDIR)/flow/acp/shift.sdc \
+	  MODE_VT_SDC_bist="$(CURDIR)/flow/acp/func.sdc $(CURDIR)/flow/acp/bist.sdc" \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_vt_stage.tcl RUN_LOG_NAME_STEM=5_vt
+	cp $(TOP)/$(TOP_VT_INPUT).sdc $(TOP)/5_vt.sdc
+	cp $(TOP_RESULTS)/5_vt.odb $@
+
+# A hold buffer ahead of each named pin on the routed top (flow/common/hold_buffer.tcl), for hold
+# misses that the threshold-voltage stages can't mend (see TOP_VT_JOBS above).
+TOP_BUFFER_INPUT ?= 5_vt
+TOP_HOLD_BUFFER_PINS := u_producer_index.g_row[124].u_row.q[10]$$_DFF_P_/SI
+TOP_HOLD_BUFFER_MASTER := BUFx2_ASAP7_75t_R
+$(TOP)/hash/buffer: $(TOP)/$(TOP_BUFFER_INPUT).odb FORCE
+	$(call content_hash,$< $(TOP_BACKEND_INPUTS) flow/common/hold_buffer.tcl,$(SPINE_WIDTH) $(TOP_BUFFER_INPUT) '$(TOP_HOLD_BUFFER_PINS)' $(TOP_HOLD_BUFFER_MASTER))
+
+$(TOP)/5_buffer.odb: $(TOP)/hash/buffer | $(TOP)/$(TOP_BUFFER_INPUT).odb
+	cp $(TOP)/$(TOP_BUFFER_INPUT).odb $(TOP_RESULTS)/$(TOP_BUFFER_INPUT).odb
+	cp $(TOP)/$(TOP_BUFFER_INPUT).sdc $(TOP_RESULTS)/$(TOP_BUFFER_INPUT).sdc
+	HOLD_BUFFER_INPUT=$(TOP_BUFFER_INPUT) HOLD_BUFFER_PINS='$(TOP_HOLD_BUFFER_PINS)' \
+	  HOLD_BUFFER_MASTER=$(TOP_HOLD_BUFFER_MASTER) HOLD_BUFFER_REPORTS=$(CURDIR)/$(TOP)/reports \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_buffer.tcl RUN_LOG_NAME_STEM=5_buffer
+	cp $(TOP_RESULTS)/5_buffer.sdc $(TOP)/5_buffer.sdc
+	cp $(TOP_RESULTS)/5_buffer.odb $@
+
+# The final stage takes the sign-off modes' threshold-voltage ECO's database; TOP_FINAL_INPUT=5_eco
+# takes the routed ECO's, 5_hold the hold stage's, and 5_route the routing stage's.
+TOP_FINAL_INPUT ?= 5_vt
 $(TOP)/hash/final: $(TOP)/$(TOP_FINAL_INPUT).odb $(SLICE_GDS) FORCE
 	$(call content_hash,$< $(SLICE_GDS) $(TOP_BACKEND_INPUTS) flow/acp/pre_final_report.tcl,$(SPINE_WIDTH))
 
@@ -206,9 +249,11 @@ $(TOP)/6_final.odb: $(TOP)/hash/final | $(TOP)/$(TOP_FINAL_INPUT).odb
 	cp $(TOP_RESULTS)/6_final.odb $@
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP)/
 
-.PHONY: top-cts top-route top-eco top-hold top-final
+.PHONY: top-cts top-route top-eco top-hold top-vt top-buffer top-final
 top-cts: $(TOP)/5_cts.odb
 top-hold: $(TOP)/5_hold.odb
+top-vt: $(TOP)/5_vt.odb
+top-buffer: $(TOP)/5_buffer.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb
