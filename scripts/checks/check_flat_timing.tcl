@@ -16,6 +16,10 @@ proc fail {reason} {
 
 # inputs
 set libraries [corner_libraries $corner]
+if {[catch {
+    set libraries [without_gate_condition $libraries \
+        [file rootname $::env(CHECK_REPORT)]_libraries]
+} message]} { fail "libraries: $message" }
 set sdcs $::env(CHECK_SDC)
 set inputs [concat $libraries [list $::env(SLICE_NETLIST) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SLICE_SPEF)] $sdcs]
 set missing {}

@@ -28,10 +28,46 @@ foreach inst [$block getInsts] {
 }
 if {![llength $slices]} { error "the layout has no instance of $::env(IR_SLICE_MASTER)" }
 set gone {}
+set slice_boxes {}
 foreach inst $slices {
     lappend gone [string map {\\ {}} [$inst getName]]
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbInst_destroy $inst
 }
+
+# The top's M7 bridges across the seam between stacked slices join the facing pins of the slices
+# (flow/acp/pdn.tcl); with the slices out they join nothing, and the solver's connectivity check
+# stopped on them (PSM-0069). A wire of the net whose every box is M7 over the slices goes too.
+proc over_slices {x1 y1 x2 y2} {
+    set low ""
+    set high ""
+    foreach slice $::slice_boxes {
+        lassign $slice sx1 sy1 sx2 sy2
+        if {$x1 < $sx1 || $x2 > $sx2} continue
+        if {$low eq "" || $sy1 < $low} { set low $sy1 }
+        if {$high eq "" || $sy2 > $high} { set high $sy2 }
+    }
+    expr {$low ne "" && $y1 >= $low && $y2 <= $high}
+}
+set bridges 0
+foreach swire [$net getSWires] {
+    set boxes [$swire getWires]
+    if {![llength $boxes]} continue
+    set over 1
+    foreach box $boxes {
+        if {[$box isVia] || [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7"
+            || ![over_slices [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            set over 0
+            break
+        }
+    }
+    if {$over} {
+        odb::dbSWire_destroy $swire
+        incr bridges
+    }
+}
+puts "IR_BOUND bridges $bridges"
 
 # spine at its sign-off power
 set spine_watts 0.0

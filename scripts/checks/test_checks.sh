@@ -119,6 +119,20 @@ flat() {
 flat flat-missing 1 '^FAIL .*missing file .*none.spef' slow $out/none.spef flow/acp/func.sdc
 flat flat-unannotated 1 '^FAIL .*hold .*; [1-9][0-9]* unannotated drivers with a load' fast $out/top_cut.spef flow/acp/func.sdc
 flat flat-tight-clock 1 '^FAIL .*setup .* 0 unannotated drivers with a load.*; negative setup slack' slow $out/top.spef $out/tight.sdc
+# the kit's sequential libraries with the clock gates' condition already gone: the check, which
+# takes it out, must find it in each
+fake=$out/flow_home/platforms/asap7/lib/NLDM
+rm -rf $out/flow_home
+mkdir -p $fake
+for file in $FLOW_HOME/platforms/asap7/lib/NLDM/*; do ln -s $file $fake/; done
+for file in $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib; do
+    rm $fake/$(basename $file)
+    grep -v 'when : "(ENA) + (!ENA \* SE)";' $file >$fake/$(basename $file)
+done
+expect flat-no-gate-condition 1 '^FAIL .*libraries: no clock gate condition found' env FLOW_HOME=$out/flow_home \
+    CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=flow/acp/func.sdc CHECK_REPORT=$out/flat-no-gate-condition.timing.rpt \
+    TOP_NETLIST=$out/top.v TOP_SPEF=$out/top.spef SLICE_NETLIST=$out/slice.v SLICE_SPEF=$out/slice.spef \
+    sta -no_init -no_splash -threads 4 -exit $checks/check_flat_timing.tcl
 
 echo "$cases cases, $wrong wrong"
 [ $wrong -eq 0 ]
