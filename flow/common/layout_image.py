@@ -1,7 +1,8 @@
 # usage: $PYTHON_EXE flow/common/layout_image.py DESIGN.def OUT.png LEF...
 # Registers are drawn in the colour of their top-level module and labelled at
 # the module's centre. Flat synthesis leaves gates without a module, so they
-# are grey, with the SRAMs, the pins and the M6 blockages.
+# are grey, with the SRAMs, the pins and the M6 blockages; fill and decap cells are
+# the palest grey. At the top each hardened slice is drawn as itself.
 import re
 import sys
 
@@ -28,6 +29,7 @@ for lef in sys.argv[3:]:
 
 with open(def_path) as text:
     design = text.read()
+design_name = re.search(r"^DESIGN (\S+) ;", design, re.M).group(1)
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", design).group(1))
 die = [int(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", design).groups()]
 
@@ -60,12 +62,23 @@ for entry in components.split(";"):
         module = "SRAM"
     elif master.startswith("TAPCELL"):
         module = "taps"
+    elif master.startswith(("FILLER", "DECAP")):
+        module = "fill"
+    elif master == "acp_slice":
+        # the top's hardened slices, each drawn and labelled as itself
+        module = name
     elif name.startswith("_") or master.startswith("BUF"):
         # buffers, clock-tree ones too, whose names carry the net's module
         module = "gates"
     else:
         parts = name.replace("\\", "").split(".")
-        module = parts[0] if len(parts) > 1 else "acp_slice registers"
+        if len(parts) > 1:
+            module = parts[0]
+        elif master.startswith(("SDF", "DFF", "ICG", "DHL", "DLL")):
+            module = f"{design_name} registers"
+        else:
+            # repair's inverters and the like, named without a module
+            module = "gates"
     canvas.shapes(layer(module)).insert(box)
     members.setdefault(module, []).append(box)
 
@@ -84,7 +97,7 @@ for entry in pins.split(";"):
 
 labels = layer("labels")
 for module, boxes in members.items():
-    if module in ("taps", "gates"):
+    if module in ("taps", "gates", "fill"):
         continue
     x = sum(box.center().x for box in boxes) // len(boxes)
     y = sum(box.center().y for box in boxes) // len(boxes)
@@ -98,7 +111,7 @@ view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.select_cell(view.cellview(index).layout().cell_by_name("slice"), index)
-fixed = {"SRAM": 0x404040, "taps": 0xd0d0d0, "gates": 0xc8c8c8, "reserved M6": 0xe6c200,
+fixed = {"SRAM": 0x404040, "taps": 0xd0d0d0, "gates": 0xc8c8c8, "fill": 0xf0f0f0, "reserved M6": 0xe6c200,
          "signal pins": 0x000000, "supply pins": 0x808080, "labels": 0x000000}
 for number, name in enumerate(layers):
     info = picture.get_info(layers[name])
