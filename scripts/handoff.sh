@@ -95,8 +95,12 @@ for sdc in "$out"/acp_slice/*.sdc "$out"/acp/*.sdc; do
         *) netlist=$out/acp/acp.v design=acp libs=$out/acp_slice/acp_slice_slow.lib ;;
     esac
     rm -f "$scratch/done"
-    (cd "$scratch" && CHECK_LIBRARIES=$root/scripts/checks/libraries.tcl SDC_FILE=$(realpath "$sdc") \
-        SDC_NETLIST=$(realpath "$netlist") SDC_TOP=$design SDC_LIBS="$libs" CHECK_DONE=$scratch/done \
+    # paths made absolute here, since the session runs from the scratch folder and $out may be relative
+    sdc_path=$(realpath -m "$sdc")
+    netlist_path=$(realpath -m "$netlist")
+    [ -n "$libs" ] && libs=$(realpath -m "$libs")
+    (cd "$scratch" && CHECK_LIBRARIES=$root/scripts/checks/libraries.tcl SDC_FILE=$sdc_path \
+        SDC_NETLIST=$netlist_path SDC_TOP=$design SDC_LIBS="$libs" CHECK_DONE=$scratch/done \
         sta -no_init -no_splash -exit "$root/scripts/checks/read_sdc_alone.tcl" >"$scratch/log" 2>&1) || true
     if [ ! -s "$scratch/done" ] || grep -q '^Error' "$scratch/log"; then
         echo "handoff: $sdc does not read on its own:" >&2
