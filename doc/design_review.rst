@@ -54,8 +54,8 @@ First set
        slice route 10. The power and IR figures of earlier runs are means over
        the whole virus run. Slice route 10 reads 31.5 mW in the window
        (28.17 mW over the whole run in slice route 9), with VDD 0.18% and
-       VSS 0.23%. The top's IR on the window's load has not been run, nor the
-       power of phase one (open).
+       VSS 0.23%; top route 13 reads 152.3 mW, with VDD 0.998% and VSS
+       1.087%. The power of phase one has not been run (open).
    * - 4
      - Slice ports registered on both sides with valid and ready deliver
        ready two cycles late. The top sends an event into a full slice, which
@@ -297,10 +297,10 @@ freeze, which makes the die 550 x 200.032 um.
        run to its edge. A pin of the lower slice and the same pin of the
        upper one then end 32 nm apart, under the 40 nm spacing of M7.
      - serious
-     - Open. A bridge of the pin's own net across the seam, drawn by the
-       top's grid, would close each gap.
+     - Closed. The top's grid draws a bridge of the pin's own net across
+       the seam at each facing pair (148 bridges), in flow/acp/pdn.tcl.
      - sign-off's drc, which found 16 markers in its sampled windows in top
-       route 12
+       route 12 and none in top route 13
    * - 25
      - An input bus that crosses a slice on an M6 band has no repeater
        before the spine. One bit, ``evt_data[32]``, carries 51.8 fF where
@@ -309,6 +309,10 @@ freeze, which makes the die 550 x 200.032 um.
      - serious
      - Open. The bit runs between two others on neighbouring M6 tracks for
        the length of the band (23.2 and 22.9 fF of coupling). A
-       double-spacing rule on the bus nets across the slices would remove
-       most of it.
-     - sign-off's electrical check (top route 12)
+       double-spacing rule on the bus nets across the slices was tried in
+       the global router, which gave it up on 212 of 294 nets and
+       overflowed. Top route 13 routed with no pin over the limit, but no
+       rule keeps the nets apart, so the miss may return in another
+       routing.
+     - sign-off's electrical check (top route 12: 401 ps; top route 13:
+       none over the limit)

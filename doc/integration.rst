@@ -38,12 +38,9 @@ be counted into every arc. Both would hide hold misses at the level above.
 The SRAM timing in every view comes from the kit's typical-only SRAM models,
 derated by 10%. SRAM timing and power figures are therefore estimates.
 
-The slice of 200 x 100 um is signed off (slice route 9). The block of
-550 x 200.032 um is routed on it (top route 12) but not signed off: hold
-misses at three endpoints by at most 1.25 ps, and one input's load is over
-the slew limit (401 ps at SS on ``evt_data[32]``). The figures below are
-those of top route 12. The last block that was signed off, top route 10,
-had 150 x 100 um slices in a 450 x 200.032 um block.
+The slice of 200 x 100 um is signed off (slice route 10), and so is the
+block of 550 x 200.032 um built on it (top route 13). The figures below are
+those of top route 13.
 
 Clocks and resets
 -----------------
@@ -88,10 +85,11 @@ does not depend on ``evt_valid`` or ``evt_data`` in the same cycle.
 The block's ``clk`` insertion delay is the mean clock arrival at its own
 registers, given below for each corner. The chip's tree must deliver ``clk``
 to the block's clock pin early by that amount, so that the block's port
-registers see the chip's mean arrival. In top route 12 the mean arrival of ``clk`` at the block's 11,028 own registers was 449.9 ps
-at the slow corner, 341.6 ps at the typical and 243.1 ps at the fast (flat
+registers see the chip's mean arrival. In top route 13 the mean arrival of ``clk`` at the block's 11,028 own registers was 430.1 ps
+at the slow corner, 330.6 ps at the typical and 236.0 ps at the fast (flat
 timing, late arrivals at slow and typical, early at fast). The slices'
-registers came 3 to 11 ps after them at the slow corner.
+registers came 22 to 41 ps after them at the slow corner (means of 452.2 to
+471.4 ps a slice).
 
 The test ports are timed only in ``shift``, with 4 ns outside on the shift
 clock. In functional use ``scan_en`` and ``test_mode`` must be tied to 0.
@@ -148,15 +146,15 @@ context banks, where the current is densest. The summed drop is therefore
 bounded by the feed-point bound of ``make check-ir-sum``, as given in
 Waterbuck-ACP specification, section IR budget.
 
-In top route 12 the drop at virus power was 0.874% on VDD and 0.870% on VSS
-in the top's sign-off run, and 0.175% and 0.210% in the slice's. The feed-point
-bound of the sum at 1.25 times reads 5.18% and 7.87% and does not show the
-3% limit met. The runs, the grid fixes and the maps are in Waterbuck-ACP
+In top route 13 the drop at virus power, over the virus window, was 0.998%
+on VDD and 1.087% on VSS in the top's sign-off run, and 0.178% and 0.228% in
+the slice's (slice route 10). The feed-point bound of the sum at 1.25 times
+reads 5.28% and 8.04% and does not show the 3% limit met. The runs, the grid fixes and the maps are in Waterbuck-ACP
 static IR record.
 
 Each SRAM instance is to carry a fixed power in both runs, 2.5 mW for each
 256x128, 1.5 mW for each 256x64 and 1.0 mW for each 256x32 (estimates), and
-nothing more. The sign-off power of slice route 9 and top route 12 adds these
+nothing more. The sign-off power of slice route 10 and top route 13 adds these
 figures to the power of the kit's SRAM views (about 2.3 mW an instance), so
 its power and IR figures are high by that amount (Waterbuck-ACP design review,
 case 9).

@@ -23,21 +23,17 @@ taken over the busier second phase, which the bench marks from 7,263 to
 8,263 ns (800 cycles of ``clk``), set as ``power.from_ns`` and ``power.to_ns``
 in both levels' sign-off configurations.
 
-The figures of slice route 9 and top route 12 in this record were taken before
-that window was set, so each is a mean over the whole run (7,210 ``clk``
-cycles, with reset, the table loads and phase one). In the window the final
-slice of slice route 10, the same layout as slice route 9's, reads 31.5 mW
-against 28.17 mW over the whole run, and drops 0.18% (1.25 mV) on VDD and
-0.23% (1.60 mV) on VSS against 0.175% and 0.210%. The before-fixes drops, the
-top's drops and the summed bound below have not yet been run on the window's
-load.
+Every figure below is of slice route 10 and top route 13, taken over that
+window. Earlier records (slice route 9, top route 12) averaged the whole run
+(7,210 ``clk`` cycles, with reset, the table loads and phase one), which read
+28.17 mW a slice and 131.4 mW at the top.
 
 =====================  ==========  ============  ============================
 level                  power, run  of it, SRAMs  run
 =====================  ==========  ============  ============================
-slice (``acp_slice``)  28.17 mW    17.69 mW      slice route 9
-top (``acp``)          131.4 mW    four slices   top route 12
-                                   at 28.17 mW
+slice (``acp_slice``)  31.50 mW    17.90 mW      slice route 10
+top (``acp``)          152.3 mW    four slices   top route 13
+                                   at 31.5 mW
                                    and three
                                    SRAMs
 =====================  ==========  ============  ============================
@@ -82,22 +78,23 @@ pins leave on M3 and M4 there. The root clock buffers stood in that band in
 the first routed slice too, where two BUFx24 side by side made the worst VDD
 node (slice route 1).
 
-.. image:: ../runs/slice_route_9_ir_before.png
+.. image:: ../runs/slice_route_10_ir_before.png
 
 Slice before the fixes, VDD left and VSS right, 1 um bins, full scale
-5.30 mV (slice route 9).
+5.65 mV (slice route 10).
 
 The top's before-fixes run (``make top-ir-before``) has its first grid of
 M8 and M9, 1.6 um pairs every 10 um, fed by the bump list of that grid (two
-straps a pad, 132 points a rail). Its drop is worst at the spine's west edge,
-beside the column of map and CQ SRAMs, where the spine's clock buffers stand
-(``clkbuf_4_8_0_clk_regs``). The run loads each slice as one figure on its
+straps a pad, 132 points a rail). Its drop is worst at the spine's west edge
+(x 201.3 um), west of the column of map and CQ SRAMs, at the event steering's
+registers on VDD (``u_event_steering.slice_evt_data[136]``) and a wire buffer
+on VSS (``wire1025``), the same nodes as after the fixes. The run loads each slice as one figure on its
 single supply terminal, so the slices show no drop of their own here.
 
-.. image:: ../runs/top_route_12_ir_before.png
+.. image:: ../runs/top_route_13_ir_before.png
 
-Top before the fixes, VDD left and VSS right, 1 um bins, full scale 8.10 mV
-(top route 12).
+Top before the fixes, VDD left and VSS right, 1 um bins, full scale 9.7 mV
+(top route 13).
 
 Fixes
 -----
@@ -136,28 +133,33 @@ removed.
 After the fixes
 ---------------
 
-.. image:: ../runs/slice_route_9_ir_after.png
+.. image:: ../runs/slice_route_10_ir_after.png
 
-Slice after the fixes, full scale 5.30 mV as before (slice route 9).
+Slice after the fixes, full scale 5.65 mV as before (slice route 10).
 
-.. image:: ../runs/top_route_12_ir_after.png
+.. image:: ../runs/top_route_13_ir_after.png
 
-Top after the fixes, full scale 8.10 mV as before (top route 12).
+Top after the fixes, full scale 9.7 mV as before (top route 13).
 
 =====  ====  ===================================  ===================================  =====
 level  rail  before                               after                                limit
 =====  ====  ===================================  ===================================  =====
-slice  VDD   0.757% (5.30 mV), east edge, middle  0.175% (1.22 mV), at the link SRAM   0.4%
+slice  VDD   0.804% (5.63 mV), east edge, middle  0.178% (1.24 mV), at the link SRAM   0.4%
              band
-slice  VSS   0.693% (4.85 mV), east edge, middle  0.210% (1.47 mV), east edge, middle  0.4%
-             band                                 band
-top    VDD   1.16% (8.10 mV), spine's west edge   0.87% (6.12 mV), same place          2.0%
-top    VSS   1.09% (7.63 mV), spine's west edge   0.87% (6.09 mV), same place          2.0%
+slice  VSS   0.740% (5.18 mV), east edge, middle  0.228% (1.60 mV), a clock buffer    0.4%
+             band                                 beside the link SRAM
+top    VDD   1.384% (9.69 mV), spine's west edge  0.998% (6.98 mV), same place         2.0%
+top    VSS   1.368% (9.57 mV), spine's west edge  1.087% (7.61 mV), same place         2.0%
 =====  ====  ===================================  ===================================  =====
 
-Both levels pass sign-off's IR check after the fixes (slice route 9, top
-route 12). The slice's east strip, where its pins stand and its M5 ends 2 um
-short of the edge, stays the VSS rail's worst spot.
+Both levels pass sign-off's IR check after the fixes (slice route 10, top
+route 13). The before-fixes runs are ``make slice-ir-before`` and ``make
+top-ir-before`` on the same final databases; the slice's read 31.46 mW
+there, 0.04 mW under its sign-off run, since its grid and so its extracted
+coupling differ. After the fixes both of the slice's worst nodes lie at the
+link SRAM (x 131 to 145 um), where its largest feed currents enter; the east
+strip, where the pins stand and M5 ends 2 um short of the edge, reads
+1.55 mV on VSS there, next to the worst.
 
 Summed drop
 -----------
@@ -176,15 +178,16 @@ no smaller than the real ones bound the drop at every node.
 rail  slice        top bound       sum x 1.25    sign-off's   top with exported
                                                  top run      currents
 ====  ===========  ==============  ============  ===========  ==================
-VDD   0.174%       3.971%          5.182%        0.874%       0.867%
-VSS   0.210%       6.086%          7.870%        0.870%       1.064%
+VDD   0.179%       4.043%          5.277%        0.998%       0.986%
+VSS   0.229%       6.200%          8.036%        1.087%       1.111%
 ====  ===========  ==============  ============  ===========  ==================
 
-The bound fails the 3% limit on both rails (top route 12, slice route 9). It
-is loose by construction: the largest feed current, at the link SRAM, is 6.3
-(VDD) and 8.8 (VSS) times the mean of the slice's 740 and 703 feed points,
-and the bound puts it on all of them. With the exported currents applied as
-they are, the sum at 1.25 times would be 1.30% and 1.59%, but that figure is
+The bound fails the 3% limit on both rails (top route 13, slice route 10).
+It is loose by construction: the largest feed current, at the link SRAM, is
+5.79 (VDD) and 8.03 (VSS) times the mean of the slice's 740 and 703
+feed points, and the bound puts it on all of them. With the exported
+currents applied as they are, the sum at 1.25 times would be 1.46% and
+1.68%, but that figure is
 no bound (it read 4.7% below the joined grids in a small case) and is not
 judged. The summed drop is therefore not shown to meet the limit, and stays
 open in signoff/pending.

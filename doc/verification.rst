@@ -394,7 +394,7 @@ the kit's cell models, a 50 ps clock-to-output on the register models so that
 zero-delay clock buffers do not race, and SRAM models in ``tb/models`` that
 write plainly and read the old word. No SDF is applied.
 
-.. table:: Gate-level runs (final netlists of slice route 9 and top route 12)
+.. table:: Gate-level runs (final netlists of slice route 10 and top route 13)
 
    ==========  ===============================================  ==========================================
    run         checks                                           result

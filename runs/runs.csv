@@ -33,4 +33,4 @@ slice_route_8,2026-12-25,de9f375,acp_slice,ECO (marker reroute at 54 markers aft
 slice_route_9,2026-12-25,b70a5b2,acp_slice,final (marker stage 5_eco4; SIGNOFF PASS),34.9,,12.6,0,0,4482
 top_route_12,2026-12-25,470ca7c,acp,final from the threshold-voltage ECO (routed ECO not finished; SIGNOFF FAIL: hold 3 endpoints; slew 1 pin; M7.S.2 at the slice seam),29.6,,-1.25,0,16,7269
 slice_route_10,2026-12-26,c89772f,acp_slice,final (rebuilt from synthesis; 5 ns shift budget and power window; same layout as slice route 9),34.9,,12.6,0,0,4482
-top_route_13,2026-12-26,9847942,acp,final from the threshold-voltage ECO (views of the routed slice before its ECO; sign-off of drc slack electrical only),-6.65,,-0.19,0,0,
+top_route_13,2026-12-26,3b54daa,acp,final from the hold buffer stage (5_vt then 5_buffer; placed and routed on views of the routed slice before its ECO; SIGNOFF PASS),9.45,,1.28,0,0,7322

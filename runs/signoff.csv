@@ -13,19 +13,19 @@ acp,bench_virus_phase2_records_per_kcycle,985
 acp,bench_virus_phase2_start_ns,7263
 acp,bench_virus_records_per_kcycle,985
 acp,bench_virus_start_ns,7263
-acp,cell_area_um2,7269.18
+acp,cell_area_um2,7321.74
 acp,core_area_um2,109443
 acp,die_area_um2,110018
 acp,excepted_endpoints,2284
 acp,exceptions,22
-acp,hold_slack_ns,-0.00125
+acp,hold_slack_ns,0.001277
 acp,max_delays_ns,11.25
 acp,period_ns,1.25
-acp,power_mw,131.404
-acp,setup_slack_ns,0.029602
-acp,synth_cells,30856
+acp,power_mw,152.278
+acp,setup_slack_ns,0.009449
+acp,synth_cells,30991
 acp,timed_endpoints,73608
-acp,wire_length_um,502619
+acp,wire_length_um,508528
 acp_slice,bench_cycles,7210
 acp_slice,bench_events_per_kcycle,1000
 acp_slice,bench_virus_credits_per_kcycle,985

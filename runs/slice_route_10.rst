@@ -88,9 +88,19 @@ slice route 9's to the tenth of a picosecond (227.9, 179.3 and 151.4 ps).
      - 0.175% / 0.210%, whole run
      - 0.18% (1.25 mV) / 0.23% (1.60 mV)
 
-Not run
--------
+IR before the fixes, own checks and hand-off
+--------------------------------------------
 
-The slice's IR before the grid fixes on the window's load
-(``make slice-ir-before``), its own checks and the hand-off were not run
-before this session ended.
+Run later, on this run's final database:
+``make slice-ir-before NUM_CORES=4`` (the slice's grid as it was before its
+fixes) read 31.46 mW and 0.804% (5.63 mV) on VDD and 0.740% (5.18 mV) on VSS,
+both at the east edge under the middle M6 band (x 198.5 um, y 51 um), against
+0.178% and 0.228% after the fixes. The maps share a full scale of 5.65 mV:
+
+.. image:: slice_route_10_ir_before.png
+
+.. image:: slice_route_10_ir_after.png
+
+Before the fixes above, after them below; VDD left and VSS right
+(``flow/common/ir_map.py``). The own checks, gate-level runs and hand-off that
+read this slice are in runs/top_route_13.rst.

@@ -109,6 +109,13 @@ top-image: $(TOP)/4_place.odb
 	  $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
 	  $(ASAP7)/lef/fakeram_256x64.lef $(TOP)/views/acp_slice.lef
 
+# the same picture of the final top, from the final stage's DEF
+.PHONY: top-final-image
+top-final-image: $(TOP)/6_final.odb
+	$${PYTHON_EXE:-python3} flow/common/layout_image.py $(TOP_RESULTS)/6_final.def $(TOP)/reports/6_final.png \
+	  $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+	  $(ASAP7)/lef/fakeram_256x64.lef $(TOP)/views/acp_slice.lef
+
 # stock stages after placement, with the settings of flow/acp/backend.mk
 TOP_BACKEND = PROJECT_ROOT=$(CURDIR) TOP_BUILD=$(CURDIR)/$(TOP) SPINE_WIDTH=$(SPINE_WIDTH) \
 	FLOW_SDC=$(CURDIR)/flow/acp/flow.sdc \
@@ -200,7 +207,8 @@ $(TOP)/5_hold.odb: $(TOP)/hash/hold | $(TOP)/$(TOP_HOLD_VT_INPUT).odb
 # Jobs are mode:corner:check:margin (ps). Setup alone: with the ICG condition taken out of the
 # stage's libraries the stage read sign-off's -0.19 ps at scan_in[18] too, but its one remedy
 # by threshold voltage, the capturing scan flop to RVT, read +1.39 ps at FF and -1.09 ps at SS
-# (it read +0.28 ps there as LVT): every cell on the path before it is RVT already.
+# (it read +0.28 ps there as LVT): every cell on the path before it is RVT already. The hold
+# buffer stage below takes that miss.
 TOP_VT_INPUT ?= 5_hold
 TOP_VT_JOBS := func:slow:setup:5 bist:slow:setup:5
 TOP_VT_GUARD := 3
@@ -235,9 +243,10 @@ $(TOP)/5_buffer.odb: $(TOP)/hash/buffer | $(TOP)/$(TOP_BUFFER_INPUT).odb
 	cp $(TOP_RESULTS)/5_buffer.sdc $(TOP)/5_buffer.sdc
 	cp $(TOP_RESULTS)/5_buffer.odb $@
 
-# The final stage takes the sign-off modes' threshold-voltage ECO's database; TOP_FINAL_INPUT=5_eco
-# takes the routed ECO's, 5_hold the hold stage's, and 5_route the routing stage's.
-TOP_FINAL_INPUT ?= 5_vt
+# The final stage takes the hold buffer stage's database; TOP_FINAL_INPUT=5_vt takes the sign-off
+# modes' threshold-voltage ECO's, 5_eco the routed ECO's, 5_hold the hold stage's, and 5_route
+# the routing stage's.
+TOP_FINAL_INPUT ?= 5_buffer
 $(TOP)/hash/final: $(TOP)/$(TOP_FINAL_INPUT).odb $(SLICE_GDS) FORCE
 	$(call content_hash,$< $(SLICE_GDS) $(TOP_BACKEND_INPUTS) flow/acp/pre_final_report.tcl,$(SPINE_WIDTH))
 
